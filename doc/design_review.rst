@@ -1,0 +1,150 @@
+=============
+Design review
+=============
+
+The architecture was reviewed against the requirements before any design
+work, and each fault was shown with a concrete failing case. A second review
+of the architecture later worked six further cases through it. The tables below keep
+every finding with its severity, the fix now in the specification (or the
+reason for none) and the test or run that must cover it.
+
+Testbench runs are named by their plusarg (``+test=...``). The reference
+model's tests (``pytest model``) have been run and pass. None of the
+testbench or flow runs below has been made yet, and the run records will
+name each one as it is made.
+
+Review of the architecture
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Each partition scanned its blocks in index order and scored the first 32 with no threshold, so its root was the 32nd best of 32 arbitrary blocks. With random block scores the busiest partition scored 91 to 101 blocks (11,800 to 13,100 cycles), and 149 when newer blocks score higher.
+     - High
+     - Blocks are scored best first. A bound table holds every block's bound, and a selector picks the highest pending bound while the current block is scored.
+     - ``+test=workload`` (``FIGURE query_cycles`` at most 4,499, and a second query whose newest blocks score highest, with blocks scored per partition printed)
+   * - R2
+     - No root exists before about cycle 4,130, long after the 256 bounds are scanned, so about 248 bounds had nowhere to wait. A 16-entry queue stalls the scan and gives about 5,090 cycles. The 33rd block is picked before the 32nd block's score reaches the heap, so the floor is 33 blocks (4,374 cycles), not 32.
+     - High
+     - The bound table (about 4,350 flops) is in the flop budget and in the partition side. The specification states the 33-block floor.
+     - First synthesis's cell count, placed utilization, ``+test=workload``
+   * - R3
+     - The installed SRAM model ORs a write into the old word. Appending -1 (0xFF) and then +5 to one channel stores 0xFF, which reads back as -1, so the bound falls below a true score and a top block can be pruned. The model also drives X while ``ce_in`` is low.
+     - High
+     - The project's own SRAM model overwrites, as the Liberty view describes, and is the macro's model for simulation and sign-off. Read data is used only in the cycle after the read.
+     - ``+test=sram_overwrite`` (-1 then +5 on one channel, queried on that channel alone), model test of the overwrite
+   * - R4
+     - With a 64-token context each heap held one real entry, and 32 result words would carry 31 empty entries that decode as blocks 0 to 7 or repeat block 0.
+     - Medium
+     - Heap entries carry a valid bit, and the result has min(32, blocks in the context) words with ``res_last`` on the final one.
+     - ``+test=short_contexts`` (1, 64, 65 and 1,000 tokens, word count and every index), model test of the result length
+   * - R5
+     - ``rst_n`` alone, with up to 32 beats in flight, cleared the steering queue while the fabric still owed the beats. A query in the first cycle after the reset issued new fetches, and the old beats were steered to them, so blocks were scored on other blocks' tokens.
+     - High
+     - After ``rst_n`` the top keeps ``mem_key_ready`` high and discards beats for 64 cycles before its first fetch. In-order return and the 16-cycle latency are conditions on the fabric.
+     - ``+test=reset_query`` (``rst_n`` mid-query with beats owed by the fabric model, then a query in the first cycle after the reset)
+   * - R6
+     - If ``rst_n`` cleared the ``clk``-side acknowledge while its rising edge was already in the ``cfg_clk`` synchronizer, ``reg_ack`` pulsed for one cycle and fell with ``reg_req`` still high. A short reset let the ``clk`` side see the held request again and make the access twice, and the second acknowledge answered the next request.
+     - High
+     - Each reset is synchronized into the other domain, both bridge halves are cleared while either is in reset, the ``clk`` half takes a new request only after seeing the request low, and each reset's minimum length covers the round trip.
+     - ``+test=reset_register`` (each reset alone at every cycle of a register transfer, with a scoreboard of accesses and data)
+   * - R7
+     - ``rst_n`` alone while block 300 held tokens 19,200 to 19,220 in SRAM: the next append (token 19,221) started a fresh accumulator and overwrote the word, so the bound no longer covered the earlier tokens and a true top block could be pruned.
+     - High
+     - The accumulator has a valid bit. The first append after a reset to a block that is not at its first token reads and merges the block's SRAM words before writing.
+     - ``+test=reset_append`` (``rst_n`` mid-block during appends, then a query whose best token lies before the reset), model test of the mid-block reset
+   * - R8
+     - ``proj_ready`` came from a flop with a synchronous reset, so with ``rst_n`` asserted 300 ps before an edge the neighbour's transfer completed at that edge while the capture flops took their reset value, and a token was lost. ``mem_key_ready`` and ``mem_req_valid`` did the same.
+     - Medium
+     - Every valid, ready and acknowledge output is gated by its domain's asynchronously asserted reset.
+     - ``+test=reset_append`` and ``+test=reset_query`` (each reset at a random phase in mid-traffic, no transfer while asserted), four-state reset simulation
+   * - R9
+     - The gated units' enables stayed low while ``partition_ctrl`` idled in reset, so their synchronous resets never acted. A heap with a random count of 32 then offered a random root as threshold on the first query.
+     - Medium
+     - Every clock gate is forced open while its domain is in reset, and each reset's minimum length covers the gate's latch and two edges.
+     - Four-state reset simulation, ``+test=random_start`` on netlists
+   * - R10
+     - A root exists only when a heap is full, so every partition scores at least 32 blocks (12.5%). A tenth surviving could not occur, and with index-order scanning 82 to 98 blocks a partition were scored.
+     - High, answered by R1 and R2
+     - A top-level heap over all scores is not adopted, because the requirements define the global threshold as the largest local root. Best-first scoring meets the target within that definition, at 4,374 cycles when at most 33 blocks a partition survive. With 8 lanes the floor is about 8,600 cycles, so ``LANES`` stays at 16.
+     - ``+test=workload``
+   * - R11
+     - The survivor queue (about 3,600 flops and 1,900 um² for 224 bounds) was missing from the 8,300-flop budget and the 145 um side.
+     - High, answered by R2
+     - The queue is replaced by the bound table, which is in the budget.
+     - First synthesis's cell count, placed utilization
+   * - R12
+     - A key-buffer slot stayed busy through its 8 cycles of reads, so four slots covered (4 - 1) x 8 = 24 cycles against a loop of 22 to 24 cycles. At a 24-cycle fabric latency a partition got 0.103 beats a cycle against the 0.125 it needs, about 5,000 cycles for 32 blocks.
+     - Medium
+     - A slot may be requested again once its reads start, which covers 32 cycles, and the fabric's 16-cycle latency is a condition on the neighbour.
+     - ``+test=workload`` with the fabric model at its full latency, and an assertion that the lanes never wait for a beat in steady state
+   * - R13
+     - Sign-off lets a netlist hold 1.5 times ``cells``, and ``cells`` is twice each estimate, so three times the estimate passes.
+     - Medium, not adopted
+     - The ceiling stays at twice the estimate, because synthesis settings alone move the count by half. The outline, fixed at freeze for 50% utilization, bounds the design, and the counts are reported against the estimates.
+     - Size figures in the README against 26,000 and 15,000
+   * - R14
+     - The throughput goal let exactly 4,500 cycles pass, and the requirement is under 4,500.
+     - Low
+     - The goal is at most 4,499 cycles.
+     - The top's locked goal, ``+test=workload``
+   * - R15
+     - With the macros counted, 8% more cells moved utilization from 50% to about 52%, not the 54% that the requirements give for the final drop.
+     - Medium
+     - Utilization is standard-cell area over the core area outside the SRAMs, which gives a side of about 140 um.
+     - Floorplan check, which reports utilization by this definition
+   * - R16
+     - The top's share of the IR-drop limit holds only with bumps on a 50 um pitch for each rail.
+     - Low
+     - VDD and VSS bumps, each on its own 50 um pitch, are stated as an assumption.
+     - IR-drop check at the top with those sources
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - ``rst_n`` alone during a register access: the user holds ``reg_req`` high waiting for ``reg_ack``, both bridge halves are cleared so no acknowledge comes, and after the release the ``clk`` half waits to see the request low. The port hangs until ``cfg_rst_n``, and so does a request raised during the reset. Taking the cleared half as a low request would replay the access.
+     - High
+     - The ``cfg_clk`` half answers any request that meets a ``clk`` reset with ``reg_ack`` and the abort value 32'hDEAD_0000, holds it until ``reg_req`` falls and then reopens. A write has no lasting effect, because ``rst_n`` clears every ``clk`` register.
+     - ``+test=reset_register`` (``rst_n`` at every cycle of a transfer, and a request raised during the reset)
+   * - S2
+     - A key append accepted into the intake just before ``rst_n`` is cleared with it, while the projection unit counts it as sent and goes on with the next token. The partition rebuilds the block from its SRAM words, which miss the lost token, so a query whose best token is that one can prune a true top block.
+     - High
+     - At most 16 accepted appends are ever unwritten, and after ``rst_n`` the projection unit resends its last 16 accepted appends in order before any new command. Merging makes a repeated token harmless. No append is accepted while a query runs, so none waits through a query.
+     - ``+test=reset_append`` (``rst_n`` during appends with the resend, then a query whose best token was in the lost window), model test of the resend
+   * - S3
+     - An asynchronous reset assertion fed straight into synchronous-reset flops can land in the setup window of an edge, so that some position bits of the broadcast register take their reset value while the valid bit stays set. The partition, whose reset arrives two cycles later, writes one block's extremes into another block's word, and the SRAM keeps it. RTL simulation resets all flops on one edge and passes, and timing analysis does not see it.
+     - High
+     - Every synchronous reset comes from a distribution flop clocked behind ``reset_sync``. The asynchronous assertion only gates the port outputs.
+     - Clock-domain crossing check, ``+test=reset_append`` (``rst_n`` at random phases during appends)
+   * - S4
+     - The accumulator did not record its block. With appends to blocks 5 and 13 of partition 5 interleaved, as packed sequences do, block 13's append merged with block 5's extremes and overwrote block 13's word.
+     - Medium (high for the final drop)
+     - The accumulator holds the open block's local index, and an append to another block that is not its first token reads and merges that block's SRAM words.
+     - ``+test=queries`` (interleaved appends to two blocks of one partition), model test of packed sequences
+   * - S5
+     - One poor early pick: partition P, which sets the final threshold, scores its non-surviving block 0 first, so its root reaches the threshold only with its 33rd block, and a 34th block with a bound just below the threshold is already in flight. The query then takes 34 x 128 + 150 = 4,502 cycles.
+     - High
+     - A block in flight is abandoned as soon as its bound falls below the threshold, which is exact. The reference model's estimate of this case is 4,502 cycles without the rule and 4,378 with it. A second threshold from each partition's fourth-best score is not adopted, because the abandon rule needs no new port or top logic.
+     - Abandon rule and ``+test=workload``
+   * - S6
+     - ``proj_ready`` has 1,176 - 765 - 35 = 376 ps from the clock edge at the ``clk`` pin, including the clock's insertion delay. On the balanced tree the flop would see the insertion of a partition 500 um away plus its own tree, and above about 250 ps at the slow corner the frozen interface fails. The miss shows only after clock trees.
+     - High
+     - ``proj_intake``'s port flops are clocked from an early branch near the ``clk`` pin with at most 120 ps of insertion at the slow corner, and the budget is spent as insertion, flop, reset gate and output buffer.
+     - Early clock branch, and the port-budget check at the top after clock trees, which is still to be run

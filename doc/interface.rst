@@ -1,0 +1,598 @@
+==========================
+Tropicbird-IDX interface
+==========================
+
+The slice has three neighbours on ``clk`` and one on ``cfg_clk``. The
+projection unit sends key appends and queries on the west edge, the memory
+fabric returns key beats for the slice's fetch requests on the south edge, the
+sparse-attention unit takes the result words on the east edge, and a register
+master uses the register port on the north edge. The function behind the
+ports (bounds, scores, order and the result) is in the Tropicbird-IDX
+specification, section Function.
+
+Every output comes from a flop, and every input goes to a flop. The only paths
+from an input to an output are the reset pins' asynchronous assertion through
+the reset gates. ``proj_ready``, ``mem_req_valid``, ``mem_key_ready`` and
+``res_valid`` are forced low while ``rst_n`` is asserted, and ``reg_ack`` while
+``cfg_rst_n`` is asserted, from the moment the reset pin falls. A valid/ready
+transfer happens at a rising edge where both are high, and the sender holds its
+valid and data until then.
+
+Top ports
+=========
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - West
+     - 850 MHz main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - West
+     - Reset of the ``clk`` domain, active low, at least 64 ``clk`` cycles
+   * - ``cfg_clk``
+     - in
+     - 1
+     - North
+     - 200 MHz register clock, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - North
+     - Reset of the ``cfg_clk`` domain, active low, at least 16 ``cfg_clk`` cycles
+
+Projection unit (``clk``)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``proj_valid``
+     - in
+     - 1
+     - West
+     - A command is offered
+   * - ``proj_ready``
+     - out
+     - 1
+     - West
+     - The intake takes the command at this edge
+   * - ``proj_kind``
+     - in
+     - 1
+     - West
+     - 0 for a key append, 1 for a query
+   * - ``proj_index``
+     - in
+     - 18
+     - West
+     - Append: token position, 0 to 131,071. Query: context length *L* in tokens, 0 to 131,072
+   * - ``proj_data``
+     - in
+     - 256
+     - West
+     - Append: the token's 32 INT8 key channels. Query: the 32 INT8 query elements. Channel *c* is in bits [8c+7 : 8c]
+
+``proj_ready`` is low while ``rst_n`` is asserted, from a query's acceptance
+until that query completes (its last result word is taken, or for a query
+without words, every partition has finished), and while 16 accepted appends
+are not yet written to their SRAM words or the intake has no room. Its value
+in a cycle never depends on ``proj_valid`` or ``proj_kind`` in that cycle.
+After ``rst_n`` rises, ``proj_ready`` rises within five ``clk`` cycles.
+
+The projection unit must meet these conditions:
+
+* Positions stay below 131,072 and context lengths at or below 131,072.
+* The tokens of a block are appended starting with the block's first token.
+  A block whose first token has not been appended since power-up has no
+  defined bound.
+* Every token below *L* of a query has been appended before the query, and
+  the fabric holds the same key for it.
+* After ``rst_n`` rises it resends, in order, its last 16 accepted appends
+  (all of them if it has sent fewer), before any new command. It may start in
+  the first cycle in which ``proj_ready`` is high.
+
+Memory fabric (``clk``)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``mem_req_valid``
+     - out
+     - 1
+     - South
+     - A fetch request is offered
+   * - ``mem_req_ready``
+     - in
+     - 1
+     - South
+     - The fabric takes the request at this edge
+   * - ``mem_req_block``
+     - out
+     - 11
+     - South
+     - Global block index
+   * - ``mem_req_beat``
+     - out
+     - 4
+     - South
+     - Beat *k* of the block, which holds tokens 64 x block + 4\ *k* to 64 x block + 4\ *k* + 3
+   * - ``mem_key_valid``
+     - in
+     - 1
+     - South
+     - A beat is offered
+   * - ``mem_key_ready``
+     - out
+     - 1
+     - South
+     - High whenever ``rst_n`` is not asserted
+   * - ``mem_key_data``
+     - in
+     - 1,024
+     - South
+     - Token *j* (0 to 3) of the beat in bits [256j+255 : 256j], its channel *c* in bits [256j+8c+7 : 256j+8c]
+
+The fabric must meet these conditions:
+
+* It returns one beat for each accepted request, in the order in which the
+  requests were accepted.
+* The beat is offered (``mem_key_valid`` high) at least 1 and at most 16
+  cycles after the edge at which its request was accepted. Because
+  ``mem_key_ready`` is high outside reset, it is also taken then.
+* It holds a beat while ``mem_key_ready`` is low.
+* It delivers every beat that it still owes within 64 cycles after ``rst_n``
+  rises.
+* A beat carries the keys as they were appended. Tokens at or beyond the
+  query's *L* may hold any value.
+
+The slice never has more than 32 requests outstanding (accepted and not yet
+delivered), four for each partition. ``mem_req_ready`` may be low at any time.
+The throughput target assumes that it is high in nearly every cycle, because
+at full rate the slice requests a beat in nearly every cycle.
+
+For 64 cycles after ``rst_n`` rises, the slice offers no request, and it takes
+and discards every beat. This drain window is shown in ``STATUS`` bit 1.
+
+Sparse-attention unit (``clk``)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``res_valid``
+     - out
+     - 1
+     - East
+     - A result word is offered
+   * - ``res_ready``
+     - in
+     - 1
+     - East
+     - The unit takes the word at this edge
+   * - ``res_data``
+     - out
+     - 32
+     - East
+     - [31:16] block score (16-bit two's complement), [15:11] zero, [10:0] global block index
+   * - ``res_last``
+     - out
+     - 1
+     - East
+     - Marks the final word of a result
+
+A query gives min(32, ceil(*L* / 64)) words in rank order, one after another,
+with ``res_last`` on the final one, and a query with *L* = 0 gives none.
+``res_ready`` may be low at any time, and the query then waits. A query cut by
+``rst_n`` sends no further words, and its words so far end without
+``res_last``. The sparse-attention unit must discard such a partial result.
+
+Register port (``cfg_clk``)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``reg_req``
+     - in
+     - 1
+     - North
+     - Request level of the four-phase handshake
+   * - ``reg_write``
+     - in
+     - 1
+     - North
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 10
+     - North
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - North
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - North
+     - Acknowledge level
+   * - ``reg_rdata``
+     - out
+     - 32
+     - North
+     - Read data, stable while ``reg_ack`` is high
+
+The user raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+stable and holds them until ``reg_ack`` is high. It then lowers ``reg_req``,
+the slice lowers ``reg_ack``, and the next request may rise once ``reg_ack``
+is low. After a read, ``reg_rdata`` holds the data while ``reg_ack`` is high.
+After a write its value is not specified. An access takes a few cycles of
+each clock, because the request crosses into ``clk`` and the acknowledge
+crosses back.
+
+The abort value is 32'hDEAD_0000. The ``cfg_clk`` half answers with it any
+request that is open when ``rst_n`` falls, or that is raised while the ``clk``
+domain is in reset, by raising ``reg_ack`` with ``reg_rdata`` at the abort
+value and holding it until ``reg_req`` falls.
+
+Test (both clocks)
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - North
+     - Shift enable, and test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - North
+     - Bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 37
+     - North
+     - Bit 4\ *p* + *c*: chain *c* of partition *p* (*p* 0 to 7, *c* 0 to 3). Bits 32 to 35: the top's ``clk`` chains. Bit 36: the top's ``cfg_clk`` chain
+   * - ``scan_out``
+     - out
+     - 37
+     - North
+     - Same numbering as ``scan_in``
+
+In ``func`` both ``scan_en`` and ``test_mode`` are low. In ``shift`` both are
+high, both clocks run at 100 MHz, and both resets are held high.
+
+Register map
+============
+
+Addresses are word addresses on ``reg_addr``. An address that is not listed
+reads as 0 and ignores writes, and a write to a read-only register is ignored.
+Both are acknowledged like any other access. Registers are 32 bits, and bits
+not listed read as 0.
+
+.. list-table:: Top registers
+   :header-rows: 1
+   :widths: 14 16 8 10 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 32'h7B1D_0100
+     - Identification
+   * - 0x001
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] a query is running, [1] the fetch drain window is active, [2] the intake holds a command not yet dispatched
+   * - 0x002
+     - ``QUERIES``
+     - RO
+     - 0
+     - Queries completed since ``rst_n``, wrapping at 2\ :sup:`32`
+   * - 0x003
+     - ``LAST_CYCLES``
+     - RO
+     - 0
+     - ``clk`` cycles from the last completed query's acceptance to its last result word, or to its completion for a query without words
+   * - 0x004
+     - ``SCRATCH``
+     - RW
+     - 0
+     - Free for the user
+   * - 0x005 to 0x1FF
+     - reserved
+     -
+     -
+     - Reads 0
+   * - 0x200 + 64\ *p* + offset
+     - Partition *p* window
+     -
+     -
+     - *p* from 0 to 7, offsets below
+
+.. list-table:: Partition window (offset from 0x200 + 64\ *p*)
+   :header-rows: 1
+   :widths: 14 16 8 10 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``P_CONTROL``
+     - RW
+     - 0
+     - [0] ``prune_disable``: turns off pruning at the comparator and at the pick, and the abandon rule
+   * - 0x01
+     - ``P_SCORED``
+     - RO
+     - 0
+     - Blocks whose scoring completed in the running or last query
+   * - 0x02
+     - ``P_PRUNED``
+     - RO
+     - 0
+     - Blocks of the context dropped because their bound was below the threshold, at the scan, on a pass of the comparator or at the pick
+   * - 0x03
+     - ``P_ABANDONED``
+     - RO
+     - 0
+     - Blocks abandoned while being fetched or scored
+   * - 0x04 to 0x07
+     - reserved
+     -
+     -
+     - Reads 0
+   * - 0x08 to 0x0F
+     - ``P_MASK0`` to ``P_MASK7``
+     - RO
+     - 0
+     - Reserved for the final drop's 256-bit block mask of the partition, which is loaded here. The base reads 0 and ignores writes
+   * - 0x10 to 0x3F
+     - reserved
+     -
+     -
+     - Reads 0
+
+The eight windows reserve 64 words for the masks in all. The three counters
+clear when the partition starts a query. When a query completes, each
+partition's ``P_SCORED`` + ``P_PRUNED`` + ``P_ABANDONED`` equals the number of
+its blocks in the context.
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - While the reset is asserted
+     - After it ends
+   * - ``proj_*``
+     - ``proj_ready`` low (``rst_n``)
+     - ``proj_ready`` high within five cycles of ``rst_n`` rising. A command offered then is taken, a query included
+   * - ``mem_req_*``
+     - ``mem_req_valid`` low (``rst_n``)
+     - No request for 64 cycles after ``rst_n`` rises
+   * - ``mem_key_*``
+     - ``mem_key_ready`` low (``rst_n``)
+     - High. Beats in the first 64 cycles after ``rst_n`` rises are discarded
+   * - ``res_*``
+     - ``res_valid`` low (``rst_n``)
+     - No word until a query completes
+   * - ``reg_*``
+     - ``reg_ack`` low (``cfg_rst_n``). With ``rst_n`` alone, requests are answered with the abort value
+     - After ``cfg_rst_n``, a request is served, also one that was held high through the reset. After ``rst_n``, a request within about four ``cfg_clk`` cycles may still get the abort value, and later ones are served
+
+The specification's section Clocks, modes and resets gives what each reset
+clears and keeps. In short, ``rst_n`` clears every ``clk`` register and keeps
+the SRAM contents, and ``cfg_rst_n`` clears only the register port and the
+bridge.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - Key append and query at the intake
+     - Taken in order of acceptance. Every append accepted before a query is written before that query's bound scan, and no append is accepted while a query runs
+   * - Appends to two blocks of one partition, interleaved
+     - Each block keeps its own extremes. An append to a block other than the accumulator's reads that block's SRAM words first
+   * - Fetch requests of two or more partitions in one cycle
+     - The arbiter takes them round robin. The order on ``mem_req_*`` is free, and the bench must accept any order. Beats go back to their partitions in request order
+   * - Beats for an abandoned block
+     - Taken from the fabric and discarded by the partition
+   * - Beats during the drain window
+     - Taken and discarded
+   * - Root changes of several partitions in one cycle
+     - The global threshold is the highest root of the running query
+   * - Equal scores in two partitions at the merge
+     - The lower global block index goes first
+   * - Register write to ``P_CONTROL`` and a query start
+     - The partition samples ``prune_disable`` when it starts the query. A write that lands within a few cycles of the start may or may not apply to that query (order free), and it applies to every later query
+   * - Counter read during a query
+     - Returns the running count at the cycle at which the ``clk`` half makes the access. A read that meets the clear at a query's start returns either the last query's final count or the new running count
+   * - ``STATUS``, ``QUERIES`` or ``LAST_CYCLES`` read as a query completes
+     - Either the value before or the value after the completion, consistently within one register
+   * - Register access and ``rst_n``
+     - A write leaves no lasting effect. A read returns its data or the abort value (order free). The access is never made twice
+   * - Register access and ``cfg_rst_n``
+     - A write takes effect if the ``clk`` half had already taken it, and a read has no side effect. The user repeats the access. It is never made twice
+   * - Read of a reserved address or of ``P_MASK0`` to ``P_MASK7``
+     - Returns 0
+   * - Write to a read-only or reserved address
+     - Ignored and acknowledged
+   * - Appends accepted before ``rst_n`` and not yet written
+     - Lost, at most 16. The projection unit's resend restores the SRAM words exactly
+   * - Query accepted in the first cycle after ``rst_n``
+     - Taken. Its bound scan starts at once and its fetches after the drain window
+
+Partition ports
+===============
+
+The integration view of ``idx_partition``. Every input and output is a flop
+inside the partition next to its pin, and every pin is on the spine-facing
+edge. ``clk`` drives the partition, and every other port is timed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Clock pin at the centre of the spine-facing edge
+   * - ``rst_in``
+     - in
+     - 1
+     - Synchronous reset, active high, from the top's spine flop and registered at the port
+   * - ``part_id``
+     - in
+     - 3
+     - Partition index, tied off in the top
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - The partition's four chains
+   * - ``cmd_valid``
+     - in
+     - 1
+     - One command a pulse, seen by every partition
+   * - ``cmd_kind``, ``cmd_index``, ``cmd_data``
+     - in
+     - 1, 18, 256
+     - As ``proj_kind``, ``proj_index`` and ``proj_data``
+   * - ``cmd_seq``
+     - in
+     - 1
+     - The query's sequence bit, which changes with every query
+   * - ``cmd_credit``
+     - out
+     - 1
+     - One-cycle pulse when an entry of the four-entry command queue frees. A partition queues queries and its own appends and ignores other appends, which take no entry and return no credit
+   * - ``fetch_valid``
+     - out
+     - 1
+     - One fetch request a pulse, at most four outstanding
+   * - ``fetch_block``, ``fetch_beat``
+     - out
+     - 11, 4
+     - Global block and beat of the request
+   * - ``key_valid``
+     - in
+     - 1
+     - This partition's beat is on ``key_data``
+   * - ``key_data``
+     - in
+     - 1,024
+     - Beat data, shared by the eight partitions
+   * - ``root_valid``, ``root_seq``, ``root_score``
+     - out
+     - 1, 1, 16
+     - The local root: the heap is full for the query with sequence bit ``root_seq``, and its worst score
+   * - ``thr_valid``, ``thr_seq``, ``thr_score``
+     - in
+     - 1, 1, 16
+     - The global threshold and the query it belongs to
+   * - ``query_done``
+     - out
+     - 1
+     - Level, the partition has finished scoring the query with sequence bit ``root_seq``. Cleared at the next query's start
+   * - ``drain_credit``
+     - in
+     - 1
+     - Pulse when the top's drain queue for this partition frees an entry. The partition starts every query with four credits
+   * - ``drain_valid``
+     - out
+     - 1
+     - One drained item a pulse, after ``query_done``, while credits remain
+   * - ``drain_end``
+     - out
+     - 1
+     - With ``drain_valid``, the end marker (no entry), after the last valid heap entry or alone for an empty heap
+   * - ``drain_score``, ``drain_block``
+     - out
+     - 16, 11
+     - The drained entry
+   * - ``preg_valid``, ``preg_write``
+     - in
+     - 1, 1
+     - One register access a pulse
+   * - ``preg_addr``, ``preg_wdata``
+     - in
+     - 6, 32
+     - Offset in the partition window, write data
+   * - ``preg_rvalid``, ``preg_rdata``
+     - out
+     - 1, 32
+     - One pulse for every access, reads and writes, a fixed number of cycles later, with the read data
+
+The top keeps four command credits for each partition. An append to
+partition *p* takes one of *p*'s, and a query takes one of every partition's.
+The partition's port budgets are in the specification, section Partition port
+budgets.

@@ -1,0 +1,881 @@
+==============================
+Tropicbird-IDX specification
+==============================
+
+Tropicbird-IDX is the token-selection indexer slice of a long-context
+inference accelerator. On each decode step it picks the 32 best 64-token key
+blocks out of a context of up to 131,072 tokens (2,048 blocks) and hands their
+indices to the sparse-attention unit, which then reads only those 2,048
+tokens. The slice is built in ASAP7 for 850 MHz at the slow corner (SS,
+0.63 V, 100 C) as eight identical hardened partitions under one top, with four
+256 x 128 SRAM macros in each partition.
+
+Each partition keeps the per-channel maximum and minimum of the INT8 keys of
+each of its 256 blocks. For a query it turns them into an upper bound on every
+block's score, scores the blocks with the best bounds exactly, and keeps its
+best 32 in a heap. A block whose bound is below the current threshold cannot
+reach the result, so it is never fetched. The top broadcasts the commands,
+streams keys from the memory fabric, shares the highest heap threshold among
+the partitions and merges the eight heaps into the result.
+
+The reference model in ``model/`` computes everything in the Function section
+exactly (result words, bounds and SRAM words) and gives the block-level
+throughput estimate used below. The ports, registers and the conditions on the
+neighbours are in the Tropicbird-IDX interface document.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Top level and module
+     - ``tropicbird_idx``
+   * - Partition level and module (eight instances)
+     - ``idx_partition``
+   * - Clocks
+     - ``clk`` (850 MHz), ``cfg_clk`` (200 MHz, asynchronous to ``clk``)
+   * - Modes
+     - ``func``, ``shift``
+   * - Resets (active low)
+     - ``rst_n`` (``clk`` domain), ``cfg_rst_n`` (``cfg_clk`` domain)
+   * - Exact-scoring lanes per partition
+     - ``LANES`` = 16
+   * - Throughput figure printed by the testbench
+     - ``FIGURE query_cycles N``
+
+Function
+========
+
+Blocks and partitions
+---------------------
+
+Token *t* belongs to global block *b* = floor(*t* / 64). Block *b* lives in
+partition *p* = *b* mod 8 at local index *i* = floor(*b* / 8), so partition 3
+holds blocks 3, 11, 19 and so on up to 2,043. For example, token 19,221 lies in
+block 300, which partition 4 keeps at local index 37. Interleaving spreads a
+short context, and the newest blocks of a long one, over all eight partitions.
+Each partition reads its own index from tie-off pins (``part_id``), so the
+eight instances are one hardened macro.
+
+Key appends
+-----------
+
+An append carries a token position *t* and the token's 32 INT8 key channels.
+Only the partition that owns block *b* = floor(*t* / 64) acts on it. The
+partition keeps an accumulator with the running maximum and minimum of each
+channel, a valid bit, and the local index of the block that it holds. For each
+append it forms the block's new extremes by the first rule that applies:
+
+1. If *t* is the first token of its block (*t* mod 64 = 0), the extremes are
+   the token's own values.
+2. If the accumulator is valid and holds the same local block, the token is
+   merged into the accumulator.
+3. Otherwise the partition reads the block's four SRAM words, takes the read
+   data in the next cycle and merges the token into them.
+
+Every append writes all four SRAM words of its block and leaves the result in
+the accumulator, which is then valid and holds the block's local index. A
+reset of ``clk`` clears the valid bit while the SRAMs keep their contents, so
+rule 3 rebuilds the accumulator from the stored words after the reset. Rule 3
+also keeps blocks apart when appends to two blocks of one partition
+interleave, as they will once several sequences share a slice. Because a
+block is filled in token order, an append normally needs no SRAM read.
+
+.. list-table:: SRAM words of local block *i* (word address *i*)
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - SRAM
+     - Contents
+     - Channel *c* at bits
+   * - 0
+     - Maxima of channels 0 to 15
+     - [8c+7 : 8c]
+   * - 1
+     - Maxima of channels 16 to 31
+     - [8(c-16)+7 : 8(c-16)]
+   * - 2
+     - Minima of channels 0 to 15
+     - [8c+7 : 8c]
+   * - 3
+     - Minima of channels 16 to 31
+     - [8(c-16)+7 : 8(c-16)]
+
+Values are two's complement bytes. The installed simulation model of
+fakeram_256x128 ORs a write into the old word, so appending -1 and then +5 to
+one channel would read back as -1, and it drives X on its output while
+``ce_in`` is low. The project therefore has its own model of the macro, which
+overwrites as the macro's Liberty view describes, registers its read and holds
+``rd_out`` while ``ce_in`` is low. That model is the macro's model in every
+simulation and in the sign-off configurations. The RTL uses read data only in
+the cycle after the read.
+
+Bounds and scores
+-----------------
+
+A query carries 32 INT8 elements *q*\ [c] and the context length *L* in tokens
+(0 to 131,072). The context holds *nb* = ceil(*L* / 64) blocks, and partition
+*p* works on its local blocks *i* with 8\ *i* + *p* < *nb*.
+
+The bound scanner reads the four SRAM words of one block at a time in local
+index order, and the bound scorer (8 INT8 MACs) takes four cycles a block. It
+forms
+
+   sum over c of *q*\ [c] x (*q*\ [c] >= 0 ? max[c] : min[c])
+
+as a 21-bit signed number (its magnitude is at most 32 x 128 x 128 = 524,288)
+and rounds it to 16 bits with an arithmetic right shift by five, so
+bound = sum >>> 5. The exact scorer forms a token's score the same way from
+sum over c of *q*\ [c] x *k*\ [c]. Each term of the bound is at least the
+matching term of any token in the block, and the shift is monotonic, so a
+block's bound is never below the score of any of its tokens. Rounding is
+toward minus infinity (a sum of -1 gives -1). Bounds and scores lie between
+-16,256 and 16,384.
+
+A block's score is the highest score among its tokens at positions below *L*.
+The bound still covers every token appended to the block, including those at
+or beyond *L*, which keeps it an upper bound.
+
+Take as an example a query with *q*\ [9] = 127 and all other elements 0, and a
+block whose tokens hold -1 and then +5 in channel 9. The stored maximum is 5,
+the bound is 635 >>> 5 = 19 and the block's score is 19 as well.
+
+Order and ties
+--------------
+
+Entry A ranks ahead of entry B when A's value is higher, or when the values
+are equal and A's global block index is lower. The selector uses this order on
+bounds, and the heap and the merge use it on scores. The result is therefore
+unique, and the reference model reproduces it word for word.
+
+Bound table and best-first selection
+------------------------------------
+
+Each bound goes into the bound table, which holds a 16-bit bound and a pending
+bit for each of the partition's 256 blocks. A full scan takes 1,024 cycles and
+runs alongside exact scoring. While a block is being scored, the selector
+passes over the table, at least four entries a cycle, and picks the pending
+block that ranks first by bound. During the scan it picks among the bounds
+written so far. Picking a block clears its pending bit. The next block is
+picked when the current block's last fetch request is issued, about 32 cycles
+before its scoring ends, so the lanes do not wait between blocks.
+
+Best-first order matters. Scanning in index order fills the heap with
+arbitrary blocks, and with random block scores about 90 to 100 blocks a
+partition are then scored, three times the target time.
+
+Threshold, prune and abandon
+----------------------------
+
+The threshold *T* of a partition is the larger of its local root and the
+global threshold of the running query. The local root is the score of the
+heap's worst entry once the heap holds 32 valid entries. Before that the
+partition has no root, which is encoded as -32,768 and lies below every bound.
+
+The prune comparator clears, on each pass of the selector, the pending bit of
+every block whose bound is strictly below *T*. A picked block is fetched only
+if its bound is at least *T* at the pick. A block whose bound equals *T* is
+kept, because its score could equal *T* and still win on its block index.
+
+A block that is being fetched or scored is abandoned as soon as its bound
+falls strictly below *T*. Its remaining fetch requests are not issued, its
+partial score is dropped, and the partition counts the beats that it still
+expects for the block and discards them when they arrive. This is exact,
+because the block's score is at most its bound, which is below *T*. The
+Throughput section shows the case that needs it.
+
+Bit 0 of a partition's ``P_CONTROL`` register (``prune_disable``) turns off the
+prune comparator, the check at the pick and the abandon rule, so that every
+block of the context is scored. The result is the same and only the time
+grows, to 128 cycles for each block of the busiest partition. The partition
+samples the bit when it starts a query.
+
+Exact scoring
+-------------
+
+For each picked block the partition issues 16 fetch requests, one for each
+1,024-bit beat of four tokens, and keeps the beats in a four-beat key buffer.
+A slot may be requested again as soon as its reads start. The exact scorer
+has ``LANES`` INT8 MAC lanes and takes 32 / ``LANES`` cycles a token, which is
+two cycles a token and 128 cycles a block with 16 lanes. Beats of the last
+block that hold only tokens at or beyond *L* may or may not be fetched, and
+their contents are ignored.
+
+Heap
+----
+
+The heap is a 32-entry min-heap in flops, kept fully ordered, so its root is
+its worst entry and it drains best first. Each entry holds a valid bit, a
+16-bit score and an 11-bit global block index. A scored block is inserted when
+the heap has an invalid entry or when the block ranks ahead of the root. It
+then replaces the root, and the new root (the worse of the new entry and the
+second-worst entry) is resolved in the same cycle, because the prune
+comparator uses the previous cycle's root.
+
+Global threshold
+----------------
+
+The top keeps a sequence bit that changes with every query and sends it with
+the query (``cmd_seq``). Each partition sends its root from a flop as
+``root_valid``, ``root_seq`` and ``root_score``. The top takes the highest
+``root_score`` among the partitions whose ``root_valid`` is set and whose
+``root_seq`` equals the running query's bit, and sends it back to all eight as
+``thr_valid``, ``thr_seq`` and ``thr_score``. A partition uses it only when
+``thr_valid`` is set and ``thr_seq`` matches its own query, so a high
+threshold left over from one query never prunes the next.
+
+A root change reaches the prune comparators four cycles later: the
+partition's output flop, the top's capture flop, the maximum of eight into the
+top's output flop, and the partition's input flop. The requirements allow six.
+Thresholds only rise during a query.
+
+Merge and result
+----------------
+
+A partition has finished when its scan is complete and no block is pending at
+or above *T* or in flight. It then raises ``query_done`` and drains its heap
+best first, followed by an end marker, under credits from the top's four-entry
+drain queue for that partition. The top repeatedly takes the head that ranks
+first among the eight queues and sends min(32, *nb*) result words, with
+``res_last`` on the final one. A query with *L* = 0 completes without any
+word.
+
+.. list-table:: Result word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [31:16]
+     - Block score, 16-bit two's complement
+   * - [15:11]
+     - Zero
+   * - [10:0]
+     - Global block index
+
+The result is exactly the 32 best blocks of the context. Every root is the
+score of the 32nd entry of a heap of real blocks, so *T* never exceeds the
+32nd best block score of the context. A pruned or abandoned block therefore
+ranks behind at least 32 others, and every block of the result is scored and
+kept by its own partition's heap.
+
+Command order
+-------------
+
+Appends and queries share the intake and are taken in the order in which they
+are accepted. ``proj_ready`` stays low from a query's acceptance until the
+query completes, so appends never reach the SRAMs while a bound scan reads
+them. Every partition sees every command. It queues queries and its own
+appends in a four-entry command queue and ignores other partitions' appends.
+The top holds four command credits for each partition. An append to
+partition *p* takes one of *p*'s credits and a query takes one of every
+partition's, and a partition returns a credit with a one-cycle pulse on
+``cmd_credit``. At most 16 accepted appends are ever waiting to be written to
+their SRAM words. While 16 wait, ``proj_ready`` stays low. The resend rule in
+the Resets section depends on this limit.
+
+Throughput
+==========
+
+The query time is counted from the query's acceptance to its last result
+word, and the target is at most 4,499 cycles for a 131,072-token context with
+16 lanes.
+
+With 16 lanes a block takes 128 cycles of exact scoring, and the bound scan
+runs alongside. A root exists only once a heap is full, so every partition
+scores 32 blocks before any threshold exists. Its 33rd block is picked about
+32 cycles before the 32nd block's score reaches the heap, when nothing can
+prune it yet. The query time is therefore about 128 cycles for each block that
+the busiest partition scores, plus about 150 cycles for the first fetch round
+trip, the drain, the merge and the result words. The floor of 33 blocks gives
+33 x 128 + 150 = 4,374 cycles, 125 cycles under the target. Each further block
+in the busiest partition adds 128 cycles. With 8 lanes the floor is
+33 x 256 + 150 = 8,598 cycles, so ``LANES`` stays at 16.
+
+The final threshold is set by one partition P, which holds 32 blocks whose
+score reaches it. We call a block a survivor when its bound is at or above the
+final threshold, since no threshold of the query can prune it. The floor holds
+when P scores its 32 survivors first. The requirements' example of a tenth of
+the blocks surviving (205 blocks, about 26 a partition) is inside it.
+
+One poor early pick shows why the abandon rule is needed. Let P hold 32
+survivors and every other partition about 25, and let P's local block 0 be a
+poor block that P picks first, because its bound is the only one scanned at
+that time. After 32 blocks P's heap holds block 0 and 31 survivors, so its
+root is block 0's low score. P's 33rd block brings its root to the final
+threshold at cycle 4,224, but its 34th block was picked at cycle 4,192 with a
+bound just below the final threshold and above every root of that time. The
+other partitions are in the same position with their own 34th blocks.
+
+.. list-table:: Block-level estimate of the one-poor-pick case (reference model, ``python3 model/tropicbird_model.py --case-five``)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Rule
+     - Query cycles
+     - Blocks scored
+   * - Without the abandon rule
+     - 4,502
+     - 34 in every partition
+   * - With the abandon rule
+     - 4,378
+     - 33 in every partition, the 34th abandoned 1 cycle (P) or 4 cycles (others) after P's root reaches the final threshold
+
+The estimate models eight partitions at block level: one bound every four
+cycles, 128 cycles a block, the next pick 32 cycles before the current block
+ends, 24 cycles of fetch round trip when the lanes have nothing picked,
+the local root used one cycle after it changes and the global threshold four
+cycles after, and 150 cycles for the rest. If a partition waits for the beats
+already requested for an abandoned block before it drains, the case takes up
+to one round trip more, about 4,401 cycles. The testbench's sustained workload
+(``+test=workload``) measures the real figure.
+
+Key stream and key buffer
+-------------------------
+
+The shared 1,024-bit stream carries one beat a cycle, and at full rate each of
+the eight partitions takes one beat every eight cycles, so the stream is busy
+in nearly every cycle. The fabric returns beats in request order, the top's
+arbiter takes the partitions' requests round robin, and a partition requests
+only beats for which it has a free slot, so the top never holds a beat back.
+
+Four slots of eight cycles of reads each cover a loop of 32 cycles, because a
+slot can be requested again once its reads start. The loop from a request to
+the beat in the buffer is about 23 cycles.
+
+.. list-table:: Fetch loop
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - Partition's request flop to the top's capture flop
+     - 1
+   * - Arbiter, request register and ``mem_req`` pins
+     - 2
+   * - Fabric, from acceptance to the beat (at most)
+     - 16
+   * - Beat capture in the spine
+     - 1
+   * - Spine to the partition's key input flop
+     - 1
+   * - Key buffer write
+     - 1
+   * - Arbitration wait when requests collide (typical)
+     - 1
+   * - Total
+     - about 23
+
+That leaves nine cycles of cover. The throughput figure also needs the fabric
+to accept a request in nearly every cycle.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Role
+   * - ``bounds_store``
+     - Four ``bounds_sram`` wrappers, the append accumulator and its read-merge-write
+   * - ``bound_scorer``
+     - Eight INT8 MACs, four cycles a block, the rounding shift
+   * - ``bound_table``
+     - Bounds and pending bits, selector, prune comparator
+   * - ``key_fetch``
+     - Fetch requests, slot credits, four-beat key buffer, dropping of abandoned beats
+   * - ``exact_scorer``
+     - ``LANES`` MAC lanes, adder tree, block maximum
+   * - ``topk_heap``
+     - 32-entry ordered heap and its root
+   * - ``partition_ctrl``
+     - Command queue, query sequencing, abandon, drain, partition registers and counters
+   * - ``proj_intake``
+     - Capture at the west pins, skid buffer, broadcast, command credits
+   * - ``key_stream``
+     - Fetch arbiter, in-order steering queue, beat capture and broadcast, drain window
+   * - ``threshold_net``
+     - Maximum of the eight roots with the sequence bit
+   * - ``result_merge``
+     - Drain queues and credits, merge, result port
+   * - ``reg_port``, ``reg_bridge``, ``slice_regs``
+     - Register handshake on ``cfg_clk``, crossing into ``clk``, the top's registers
+   * - ``reset_sync``, ``sync_cell``, ``clock_gate``, ``bounds_sram``
+     - Wrappers for the reset synchronizer, two-flop synchronizer, ICG and SRAM macro
+
+Every partition port is a flop inside the partition next to its pin, and
+every top flop that drives a partition sits in the spine. Each path between
+the top and a partition is therefore flop to flop with one cycle of wire, and
+valid and ready are never used combinationally across a partition edge. Flow
+control there uses credits or fixed latency.
+
+Clocks, modes and resets
+========================
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 22 24 40
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Reaches
+   * - ``clk``
+     - West edge, on the spine's centre line
+     - 850 MHz (1.176 ns) in ``func``, 100 MHz in ``shift``
+     - Every flop except the register port's ``cfg_clk`` side
+   * - ``cfg_clk``
+     - North edge
+     - 200 MHz (5 ns) in ``func``, asynchronous to ``clk``; 100 MHz in ``shift``
+     - ``reg_port``, the ``cfg_clk`` half of ``reg_bridge`` and its synchronizers
+
+Setup is checked with 35 ps of uncertainty at the slow corner and hold with
+8 ps at the slow and fast corners, with a 5% on-chip-variation derate. The
+SRAM timing views are typical only, so every figure through an SRAM is an
+estimate with a 10% derate.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Operation
+   * - ``func``
+     - 0, 0
+     - Both clocks at speed, resets through ``reset_sync``
+   * - ``shift``
+     - 1, 1
+     - Both clocks at 100 MHz from their own pins, scan chains shifting, clock gates open through their test enable, ``reset_sync`` bypassed so the reset pins act directly; the tester holds both resets high
+
+``clk`` enters at the west edge on the spine's centre line. The top's tree runs
+along the spine to the eight partition clock pins, each at the centre of the
+partition's spine-facing edge, and to the top's flops, and it is balanced
+against each partition's own insertion delay so that timing across the
+hierarchy closes. The one exception is ``proj_intake``'s port flops (the
+``proj_*`` capture flops and the ``proj_ready`` flop with the state that
+decides it). They hang on an early branch near the ``clk`` pin with an
+insertion delay of at most 120 ps at the slow corner, for the reason given
+under Port budgets. Paths from the balanced tree into the early branch lose
+the difference in insertion delay, so those paths are kept to a flop and one
+gate. Paths the other way gain it and take hold buffers at the fast corner.
+``cfg_clk`` reaches only the register port and its synchronizers.
+
+Clock gating and scan
+---------------------
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_en``. They gate the exact scorer, the key buffer, the bound
+scorer and the heap, which idle for most cycles. A synchronous reset needs
+clock edges, so every gate is forced open while its domain is in reset.
+
+Scan is full scan. The flow replaces flops with scan flops after the
+floorplan and stitches chains by location after global placement. Each
+partition has four chains, and the top has four chains on ``clk`` and one on
+``cfg_clk``, so no chain crosses between clocks and none ends on a
+synchronizer's first stage. That makes 37 chains with 37 ``scan_in`` and 37
+``scan_out`` pins at the north edge, numbered as in the interface document.
+With about 12,900 flops a partition, a partition chain is about 3,200 flops
+long, or 32 us of shift at 100 MHz. The ``reset_sync`` flops, which have an
+asynchronous reset, stay out of the chains.
+
+Reset structure
+---------------
+
+Each reset pin is asserted asynchronously and released synchronously by
+``reset_sync``, two flops with an asynchronous reset. Its output does only one
+thing directly: it gates the port outputs ``proj_ready``, ``mem_req_valid``,
+``mem_key_ready`` and ``res_valid`` (``rst_n``) and ``reg_ack`` (``cfg_rst_n``),
+each of which is a flop ANDed with it, so that no transfer completes on the
+edge at which a reset takes hold. Every other flop has a synchronous reset
+driven from a distribution flop clocked behind ``reset_sync``, so every
+synchronous reset asserts and releases on a clock edge. Were the asynchronous
+assertion fed to synchronous-reset flops directly, it could meet one flop's
+setup window and miss another's, and a half-reset append could still write one
+block's extremes into another block's word, which the SRAM keeps through the
+reset. ASAP7's scan flops have no asynchronous reset, which is why the rest of
+the design uses synchronous resets.
+
+The partitions take ``rst_n`` from a spine flop (``rst_in``), register it at
+the port and distribute it again. The reset path from the ``rst_n`` pin to a
+partition is no longer than the command path from the ``proj_*`` pins, so a
+command accepted in the first cycle after the release meets a partition that
+is already out of reset. Each domain's reset also crosses into the other
+domain through a two-flop synchronizer, and both halves of the register
+bridge are cleared while either side is in reset. After any reset the
+``clk`` half takes a new request only once it has seen the request low, so an
+access is never made twice and a late acknowledge never answers the next
+request.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 13 10 17 35 25
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - ``clk``
+     - 64 ``clk`` cycles (75.3 ns)
+     - Every ``clk`` flop: intake, command queues and credits, accumulators, bound tables, key buffers, fetch and steering state, heaps, threshold network, merge, ``slice_regs`` and partition registers, the ``clk`` half of the bridge
+     - SRAM contents
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 16 ``cfg_clk`` cycles (80 ns)
+     - ``reg_port``, the ``cfg_clk`` half of the bridge, and through its synchronizer the ``clk`` half
+     - Every ``clk`` register, running queries and appends
+
+A reset of ``clk`` alone
+------------------------
+
+When ``rst_n`` is asserted on its own, the following happens.
+
+* ``proj_ready``, ``mem_req_valid``, ``mem_key_ready`` and ``res_valid`` fall
+  at once, and no transfer completes on these ports until the release.
+* A running query is dropped. Words already sent end without ``res_last``.
+* All ``clk`` state is lost except the SRAM contents. The accumulators become
+  invalid, so the first append to a block after the release that is not the
+  block's first token reads and merges the block's SRAM words (rule 3 of Key
+  appends).
+* Appends accepted but not yet written to their SRAM words are lost, at most
+  16 of them. After the release the projection unit resends its last 16
+  accepted appends in order, before any new command. Merging a token that was
+  already written changes nothing, and a resent first token restarts its block
+  with the block's later tokens following it in the resend, so the SRAM words
+  end as if no reset had happened.
+* For 64 cycles after the release the top keeps ``mem_key_ready`` high and
+  discards every beat that arrives, and it issues no fetch. At most 32 beats
+  (four a partition) can be outstanding when the reset hits, and the fabric
+  returns them within that window. This fetch drain window is shown as
+  ``STATUS`` bit 1.
+* A query can still be accepted in the first cycle after the release. Its bound
+  scan starts at once and its fetches start when the window ends.
+* On the register port the ``cfg_clk`` half finishes any request that is open
+  when the reset hits, or that is raised while ``clk`` is in reset. It raises
+  ``reg_ack`` with ``reg_rdata`` = 32'hDEAD_0000 (the abort value), holds it
+  until ``reg_req`` falls and then takes requests again. A write that meets the
+  reset leaves no lasting effect, because ``rst_n`` clears every ``clk``-side
+  register. A read that meets it returns either its data or the abort value.
+
+A reset of ``cfg_clk`` alone
+----------------------------
+
+When ``cfg_rst_n`` is asserted on its own, ``reg_ack`` falls at once, and the
+``cfg_clk`` half of the bridge and, through its synchronizer, the ``clk`` half
+are cleared. Queries, appends, result words and every ``clk`` register carry on
+untouched. A write cut short by the reset takes effect if the ``clk`` half had
+already taken the request and not otherwise, and a read has no side effect.
+The user cannot tell which, so it repeats the access, and every write is
+idempotent. A request that is high when the reset is released is served once,
+as a new request.
+
+Both resets together clear everything except the SRAM contents. They can be
+released in either order.
+
+Minimum reset lengths
+---------------------
+
+A reset must last until every flop it clears has seen it, every clock gate
+has opened for it, and the other domain's half of the register bridge has
+seen it and answered. These paths run side by side from the assertion, and
+the longest sets the minimum. A ``cfg_clk`` cycle spans 4.25 ``clk`` cycles.
+
+.. list-table:: ``rst_n``, in ``clk`` cycles
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Path
+     - Cycles
+   * - ``reset_sync`` output (asynchronous), distribution flop
+     - 1
+   * - Spine flop (``rst_in``), partition port flop, partition distribution flop
+     - 3
+   * - Clock gate latch opens, gated flops see two edges
+     - 3
+   * - All ``clk`` flops in reset
+     - 7
+   * - Bridge round trip: ``rst_n`` through the ``cfg_clk`` synchronizer and distribution flop with one cycle of phase (4 ``cfg_clk`` cycles), then the cleared ``cfg_clk`` half back through the ``clk`` synchronizer (3)
+     - 17 + 3 = 20
+   * - Longest path
+     - 20
+
+.. list-table:: ``cfg_rst_n``, in ``cfg_clk`` cycles
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Path
+     - Cycles
+   * - ``reset_sync`` output, distribution flop, ``reg_port`` flops
+     - 2
+   * - Clock gate latch opens, gated flops see two edges
+     - 3
+   * - All ``cfg_clk`` flops in reset
+     - 5
+   * - Bridge round trip: ``cfg_rst_n`` through the ``clk`` synchronizer and distribution flop with phase (4 ``clk`` cycles, 1 ``cfg_clk`` cycle), then the cleared ``clk`` half back through the ``cfg_clk`` synchronizer with phase (4)
+     - 1 + 4 = 5
+   * - Longest path
+     - 5
+
+We set the minimum for ``rst_n`` at 64 ``clk`` cycles and for ``cfg_rst_n`` at
+16 ``cfg_clk`` cycles, about three times the longest path, so that a later
+pipeline stage on any of these paths needs no change here. The testbench runs
+each reset at exactly its minimum length.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is a square of side *S*, fixed at RTL freeze for 50%
+utilization. Utilization is the standard-cell area, tap cells included and
+fill and decap excluded, over the core area outside the four SRAMs. Each SRAM
+is 16.72 x 84 um (1,404.5 um²), so with the core filling the outline (the
+partition has no power ring, and only row and track alignment is lost at the
+edge)
+
+   *S* = sqrt(*A* / 0.5 + 4 x 1,404.5 um²) = sqrt(2 *A* + 5,618 um²)
+
+where *A* is the standard-cell area. The final drop adds about 8% of cells in
+the same outline, which gives 1.08 x 50% = 54%.
+
+We estimate *A* from about 12,900 scan flops at 0.36 um² (4,700 um²), about
+20,000 other cells at about 0.11 um² on average (2,200 um²) and taps
+(90 um²), which gives *A* = 6,990 um² and *S* = 140 um.
+
+.. The sentence below takes the first synthesis's area and the side it gives.
+
+The first synthesis gives a standard-cell area of 6,990 um² a partition, so
+*S* = 140 um. Until that synthesis is recorded both figures are the estimate
+above.
+
+The four SRAMs, whose pins are on one long edge in M4, sit flush with the
+core edge away from the partition's pins, in two facing pairs with one of
+each pair mirrored, so that each pair's pins face a shared channel of about
+15 um. The pairs take 4 x 16.72 + 2 x 15 = 97 um of the width and 84 um of the
+height. The append accumulator and bound scorer lie between the pairs, the
+bound table and heap in the middle, and the key buffer, exact lanes and port
+flops in the band of about 56 um along the pin edge. That band (about
+7,800 um²) holds the key buffer, the key input, the other port flops and the
+lanes, about 2,400 um² of cells, so it is about 30% full.
+
+All signal pins are on the spine-facing edge, with bit *i* of every bus at the
+same offset in every partition. The partition routes on M1 to M6, with rails on
+M1 and M2, straps on M5 and M6, and its supply pins on M6.
+
+.. list-table:: Partition pins by group
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Group
+     - Ports
+     - Pins
+   * - Clock and reset
+     - ``clk``, ``rst_in``
+     - 2
+   * - Partition index
+     - ``part_id``
+     - 3
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in`` (4), ``scan_out`` (4)
+     - 10
+   * - Commands
+     - ``cmd_valid``, ``cmd_kind``, ``cmd_index`` (18), ``cmd_data`` (256), ``cmd_seq``, ``cmd_credit``
+     - 278
+   * - Key stream
+     - ``fetch_valid``, ``fetch_block`` (11), ``fetch_beat`` (4), ``key_valid``, ``key_data`` (1,024)
+     - 1,041
+   * - Threshold
+     - ``root_valid``, ``root_seq``, ``root_score`` (16), ``thr_valid``, ``thr_seq``, ``thr_score`` (16)
+     - 36
+   * - Drain
+     - ``query_done``, ``drain_credit``, ``drain_valid``, ``drain_end``, ``drain_score`` (16), ``drain_block`` (11)
+     - 31
+   * - Partition registers
+     - ``preg_valid``, ``preg_write``, ``preg_addr`` (6), ``preg_wdata`` (32), ``preg_rvalid``, ``preg_rdata`` (32)
+     - 73
+   * - Total
+     - 1,372 inputs and 102 outputs
+     - 1,474
+
+On a 140 um edge, M5 at every second track (96 nm) gives about 1,450 pin
+slots, so the pins go on M5 with M3 (every second track, 72 nm, about 1,940
+slots) taking the rest and the ends of the edge.
+
+Top
+---
+
+The top is a 3:2 rectangle. The partitions stand in two rows of four, with
+10 um plain channels between columns and 10 um from the outer partitions to
+the die edge. The bottom row is placed as drawn with its pins north, and the
+top row is mirrored about the x axis with its pins south, so every partition
+faces the spine between the rows, which holds all of the top's logic. The die
+width is 4 *S* + 3 x 10 + 2 x 10 um, the height is two thirds of it, and the
+spine is what remains after two rows and the two 10 um edges:
+
+   *W* = 4 *S* + 50 um, *H* = 2 *W* / 3, spine height = *H* - 2 *S* - 20 um
+   = (2 *S* + 40 um) / 3
+
+With *S* = 140 um that is a 610 x 406.7 um die and a spine of 106.7 um.
+
+The spine is sized by the outline rule, not by its cells. The top's roughly
+15,000 cells take about 2,500 um², under 5% of the spine's 63,000 um². What
+fills the spine is wiring. Its horizontal layers offer about 3,900 tracks
+across its height (M4 at 48 nm and M6 at 64 nm), against about 1,350 wires
+that run its whole length (the 1,024-bit key bus, the 277-bit command bus, the
+threshold and control). Above each column of two partitions, 140 um of
+vertical tracks on M3, M5 and M7 (about 9,000) take the 2,948 drops to the two
+partitions' pins.
+
+The 1,024-bit stream and the fetch requests rise from the south pins to the
+spine on M7 over the bottom row (1,043 wires need about 67 um of M7). The
+register port and scan come from the north on M7 over the top row. The
+projection pins (279) sit on the spine's west end and the result pins (35) on
+its east end. The top routes signals on M1 to M7, and its power grid is a mesh
+on M8 and M9 that drops onto each partition's M6 supply pins.
+
+Budgets and margins
+===================
+
+Port budgets
+------------
+
+Every output of the top comes from a flop, possibly through the reset gate,
+and every input goes to a flop. The only paths from an input to an output are
+the reset pins' asynchronous assertion through the reset gates.
+
+.. list-table:: Top port budgets (slow corner)
+   :header-rows: 1
+   :widths: 24 14 20 42
+
+   * - Interface
+     - Clock
+     - Outside, in / out
+     - Left inside, after 35 ps uncertainty
+   * - Projection (``proj_*``)
+     - ``clk``
+     - 765 / 765 ps
+     - 376 ps in, 376 ps out, including clock insertion
+   * - Memory fabric (``mem_*``)
+     - ``clk``
+     - 530 / 470 ps
+     - 611 ps in, 671 ps out
+   * - Sparse attention (``res_*``)
+     - ``clk``
+     - 530 / 470 ps
+     - 611 ps in, 671 ps out
+   * - Register port (``reg_*``)
+     - ``cfg_clk``
+     - 2,250 / 2,250 ps
+     - 2,715 ps each way
+   * - Every port in ``shift``
+     - 10 ns
+     - 5 / 5 ns
+     - 4,965 ps each way
+
+The projection neighbour uses ``proj_ready`` in the same cycle, so
+``proj_ready`` must reach its pin within 376 ps of the clock edge at the
+``clk`` pin, and that includes the clock's insertion delay to the flop. A flop
+on the balanced tree would see the insertion delay of a partition more than
+500 um away plus that partition's own tree, which alone can exceed 250 ps at
+the slow corner. The ``proj_ready`` flop is therefore clocked from the early
+branch with at most 120 ps of insertion, and the budget is spent as 120 ps of
+insertion, about 60 ps of clock-to-output, about 30 ps for the reset gate and
+about 50 ps for the output buffer and wire, which leaves about 115 ps. The
+``proj_*`` capture flops sit on the same branch within a few microns of the
+west pins and have about 350 ps after setup. With an input delay of 0 for
+hold, their insertion delay is paid back with hold buffers at the fast corner.
+These cell delays are estimates until the port-budget check after clock trees
+reports the real figures.
+
+The 1,024-bit stream has 611 ps to cross 150 um from the south pins to its
+capture flops in the spine, and the register port has 2.7 ns for the same
+distance from the north.
+
+Partition port budgets
+----------------------
+
+Every partition port is a flop next to its pin, and the top's tree is balanced
+to each partition's insertion delay. A wire from a spine flop to a partition
+flop therefore gets the full cycle less the launching flop's clock-to-output
+and the capturing flop's setup, about 1,176 - 35 - 60 - 25 = 1,056 ps at the
+slow corner. The longest such wire is a ``key_data`` bit from the spine's
+centre to an end partition, about 300 um along the spine and 50 um across it,
+which needs an estimated 300 ps when buffered.
+
+The partition is timed on its own with an input delay and an output delay of
+700 ps on every signal port in ``func``, relative to its ``clk`` pin, and
+5 ns in ``shift``. That gives the top 700 ps for its flop and wire, about twice
+the 360 ps of the longest path, and leaves the partition 441 ps for its own
+insertion delay, clock-to-output and the short wire to the pin.
+
+Threshold latency
+-----------------
+
+A root change reaches every prune comparator in four cycles, as shown under
+Global threshold, against the six cycles allowed, and the testbench asserts
+the six-cycle limit.
+
+Cells and flops
+---------------
+
+.. list-table:: Flops of a partition (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Store
+     - Flops
+   * - Key buffer (4 x 1,024)
+     - 4,096
+   * - Bound table (256 x 17)
+     - 4,352
+   * - Key input register
+     - 1,024
+   * - SRAM read word
+     - 512
+   * - Accumulator (64 bytes, valid bit, local index)
+     - 521
+   * - Heap (32 x 28)
+     - 896
+   * - Port flops, lanes, control
+     - about 1,500
+   * - Total
+     - about 12,900
+
+The estimates are 26,000 cells a partition and 15,000 in the top's own logic,
+223,000 in all, and the limits allow twice each. The bound table puts a
+partition nearer 32,000 cells at 16 lanes, and the first synthesis replaces
+these figures. The top holds about 3,400 flops. ``LANES`` is set after the
+first synthesis to the value between 8 and 16 that comes nearest 26,000 cells
+a partition while meeting the throughput target, and 16 is expected.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 2% on each rail is shared between the levels,
+0.5% inside a partition and 1.5% in the top, because their drops add. Each
+SRAM is taken at 1.5 mW. The top is fed at supply bumps on M9, with VDD bumps
+on a 50 um pitch and VSS bumps on their own 50 um pitch, about 12 x 8 of each
+over the die. The chip's bump map is not given, so this pitch is an assumption
+of the IR-drop check.
+
+Threshold voltage
+-----------------
+
+Cells are LVT, and SLVT cells may make up at most 32% of the cells of each
+level.
+
+RTL freeze
+==========
+
+The RTL is not frozen yet. At freeze this section will give the commit, the
+partition side and the top outline that the 50% rule gives, and from then on
+an RTL change needs a reason from a report, a review or a failing test.
