@@ -71,6 +71,19 @@ module threshold_net (
     end
   end
 
+  // Root to prune comparator in four cycles: the partition's output register, the capture
+  // above, the spine register and the partition's input register. The specification allows
+  // six, so every valid root of the running query must be covered two cycles after it arrives.
+  always_ff @(posedge clk) begin
+    if (!rst && !$past(rst) && !$past(rst, 2) && query_seq == $past(query_seq, 2)) begin
+      for (int p = 0; p < 8; p++) begin
+        if ($past(root_valid[p], 2) && $past(root_seq[p], 2) == query_seq) begin
+          assert (thr_valid_q && $signed(thr_score_q) >= $signed($past(root_score[p], 2)));
+        end
+      end
+    end
+  end
+
   assign thr_valid = thr_valid_q;
   assign thr_seq   = thr_seq_q;
   assign thr_score = thr_score_q;
