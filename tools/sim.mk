@@ -1,0 +1,9 @@
+# Simulator command lines for the project's own checks
+
+SIM_TOOL    ?= poppy
+SIM_SEED    ?= 1
+SIM_TIMEOUT ?= 600
+
+# Four-state run of one bench: $(1) bench module, $(2) sources and plusargs, $(3) log.
+# Sources without a time unit take the benches' 1 ps.
+simulate = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) --seed $(SIM_SEED) --timescale 1ps/1ps $(2) > $(3) 2>&1
