@@ -1,0 +1,140 @@
+# Tropicbird-IDX: synthesis and layout of the partition and the top
+#
+#   make                     every level through placement
+#   make idx_partition-place one level up to one stage
+#   make views               the partition's LEF and Liberty for the top
+#   make idx_partition-early sign-off's early checks on the placed DEF
+#
+# Each stage saves a database under build/LEVEL. A stage runs again only when
+# the content of its inputs changes (scripts, settings, RTL, the stage before
+# it, tool versions), which stamps under build/LEVEL/stamps record.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 8
+BUILD   ?= build
+
+include tools/tools.mk
+
+# Kit views, used in place
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LEF     := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB     := $(LIB_DIR)/fakeram_256x128.lib
+
+# LVT first: it sets the units and gives the flops and clock buffers
+cell_libs = $(foreach vt,LVT SLVT,\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+LIBS_SS := $(call cell_libs,SS) $(SRAM_LIB)
+LIBS_TT := $(call cell_libs,TT) $(SRAM_LIB)
+LIBS_FF := $(call cell_libs,FF) $(SRAM_LIB)
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_TT LIBS_FF THREADS
+
+# RTL file lists come from the design descriptions
+json_files = $(if $(wildcard $(1)),$(shell jq -r '.files[]' $(1)))
+idx_partition_RTL  ?= $(call json_files,designs/idx_partition.json)
+tropicbird_idx_RTL ?= $(call json_files,design.json)
+
+# Macros of each level: the SRAM in the partition, the partition in the top
+PART_VIEWS := $(BUILD)/idx_partition/views
+idx_partition_MACRO_LEFS  := $(SRAM_LEF)
+tropicbird_idx_MACRO_LEFS := $(PART_VIEWS)/idx_partition.lef
+$(foreach corner,SS TT FF,$(eval tropicbird_idx_MACRO_LIBS_$(corner) := $(PART_VIEWS)/idx_partition_$(shell echo $(corner) | tr A-Z a-z).lib))
+idx_partition_MACRO_FILES  :=
+tropicbird_idx_MACRO_FILES := $(tropicbird_idx_MACRO_LEFS) $(foreach corner,SS TT FF,$(tropicbird_idx_MACRO_LIBS_$(corner)))
+idx_partition_BLACKBOXES  :=
+tropicbird_idx_BLACKBOXES := idx_partition
+
+LEVELS := idx_partition tropicbird_idx
+STAGES := synth floorplan pdn scan_swap place
+
+.PHONY: all views clean FORCE
+all: $(foreach level,$(LEVELS),$(level)-place)
+
+FORCE:
+
+# Stamp of a stage's inputs: $(1) level, $(2) stage, $(3) files, $(4) settings.
+# The file is replaced only when the hash changes, so its date moves only then.
+define stamp_rule
+$(BUILD)/$(1)/stamps/$(2): $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3); echo '$(4)'; echo '$$(TOOL_VERSIONS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+stage_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+    MACRO_LIBS_SS="$($(1)_MACRO_LIBS_SS)" MACRO_LIBS_TT="$($(1)_MACRO_LIBS_TT)" MACRO_LIBS_FF="$($(1)_MACRO_LIBS_FF)"
+FLOW_COMMON = flow/load.tcl
+
+# Synthesis
+define synth_rules
+$(call stamp_rule,$(1),synth,$($(1)_RTL) constraints/$(1).sdc $(TOOL_FILES) $($(1)_MACRO_LIBS_SS),$(LIBS_SS) $($(1)_BLACKBOXES) $(SYNTH_EFFORT) $(THREADS))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
+	@mkdir -p $(BUILD)/$(1)/logs
+	SYNTH_TOP=$(1) SYNTH_RTL="$($(1)_RTL)" SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_LIBS="$(LIBS_SS) $($(1)_MACRO_LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(BUILD)/$(1)/reports \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_MODE=func \
+	$$(call synthesize,$(BUILD)/$(1)/logs/synth.log)
+	@grep -h . $(BUILD)/$(1)/reports/synth_results.txt | head -20
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+endef
+
+# Layout stages: $(1) level, $(2) stage, $(3) stage before
+define layout_rules
+$(call stamp_rule,$(1),$(2),flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) constraints/$(1).sdc $($(1)_MACRO_FILES) $(BUILD)/$(1)/stamps/$(3),$(THREADS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2) | $(BUILD)/$(1)/$(if $(filter synth,$(3)),synth.v,$(3).odb)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$(call stage_env,$(1)) $$(call place_and_route,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),floorplan,synth)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),pdn,floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),scan_swap,pdn)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,scan_swap)))
+
+# Abstract views of the partition for the top, one corner a session
+VIEW_STAGE ?= place
+$(eval $(call stamp_rule,idx_partition,views,flow/views.tcl flow/idx_partition.tcl $(FLOW_COMMON) constraints/idx_partition.sdc $(BUILD)/idx_partition/stamps/$(VIEW_STAGE),$(VIEW_STAGE)))
+
+$(PART_VIEWS)/idx_partition_%.lib: $(BUILD)/idx_partition/stamps/views | $(BUILD)/idx_partition/$(VIEW_STAGE).odb
+	@mkdir -p $(@D)
+	CORNER=$(shell echo $* | tr a-z A-Z) VIEW_STAGE=$(VIEW_STAGE) $(call stage_env,idx_partition) \
+	$(call place_and_route,flow/views.tcl,$(BUILD)/idx_partition/logs/views_$*.log)
+
+$(PART_VIEWS)/idx_partition.lef: $(PART_VIEWS)/idx_partition_ss.lib
+
+views: $(PART_VIEWS)/idx_partition.lef $(foreach corner,ss tt ff,$(PART_VIEWS)/idx_partition_$(corner).lib)
+
+# Pictures, drawn by OpenROAD from the DEF
+VIEWER ?= openroad
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl
+	$(call stage_env,$*) IMAGE_STAGE=place QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$*/logs/place_image.log 2>&1
+
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/place.png))
+
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) early,$(level)-$(stage)))
+
+# Sign-off's checks of constraints and taps on the placed layout
+$(foreach level,$(LEVELS),$(eval $(level)-early: $(level)-place ; signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place.def))
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

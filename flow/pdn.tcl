@@ -1,0 +1,35 @@
+# Power grid: rails, straps, macro supply pins and the level's supply pins
+source flow/load.tcl
+read_db $build/floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells and straps
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach strap $straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach layers $grid_connects {
+    add_pdn_connect -grid core -layers $layers
+}
+
+# Macros
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells -halo [lrepeat 4 $macro_halo]
+foreach layers $macro_connects {
+    add_pdn_connect -grid macros -layers $layers
+}
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $reports/pdn_$net.txt
+}
+
+write_db $build/pdn.odb
+write_def $build/pdn.def

@@ -1,0 +1,18 @@
+# Abstract views of a hardened level: LEF, and Liberty for one corner
+# One corner a session, because with several loaded every view takes the
+# slow corner's clock-to-output. The constraints are read without driving
+# cells, which the model would count into every arc.
+set ::env(SDC_DRIVERS) 0
+set ::env(SIGNOFF_MODE) func
+source flow/load.tcl
+read_db $build/$::env(VIEW_STAGE).odb
+read_sdc constraints/$design.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $build/views
+set name [string tolower $corner]
+write_timing_model -library_name ${design}_$name -cell_name $design $build/views/${design}_$name.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+}
