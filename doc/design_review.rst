@@ -9,9 +9,9 @@ every finding with its severity, the fix now in the specification (or the
 reason for none) and the test or run that must cover it.
 
 Testbench runs are named by their plusarg (``+test=...``). The reference
-model's tests (``pytest model``) have been run and pass. None of the
-testbench or flow runs below has been made yet, and the run records will
-name each one as it is made.
+model's tests (``pytest model``) have been run and pass. Of the flow runs
+below, the first partition synthesis and placement has been made (run record
+001). The run records will name each other run as it is made.
 
 Review of the architecture
 ==========================
@@ -34,7 +34,7 @@ Review of the architecture
      - No root exists before about cycle 4,130, long after the 256 bounds are scanned, so about 248 bounds had nowhere to wait. A 16-entry queue stalls the scan and gives about 5,090 cycles. The 33rd block is picked before the 32nd block's score reaches the heap, so the floor is 33 blocks (4,374 cycles), not 32.
      - High
      - The bound table (about 4,350 flops) is in the flop budget and in the partition side. The specification states the 33-block floor.
-     - First synthesis's cell count, placed utilization, ``+test=workload``
+     - Run record 001 (15,041 flops, 51.9% placed utilization), ``+test=workload``
    * - R3
      - The installed SRAM model ORs a write into the old word. Appending -1 (0xFF) and then +5 to one channel stores 0xFF, which reads back as -1, so the bound falls below a true score and a top block can be pruned. The model also drives X while ``ce_in`` is low.
      - High
@@ -53,7 +53,7 @@ Review of the architecture
    * - R6
      - If ``rst_n`` cleared the ``clk``-side acknowledge while its rising edge was already in the ``cfg_clk`` synchronizer, ``reg_ack`` pulsed for one cycle and fell with ``reg_req`` still high. A short reset let the ``clk`` side see the held request again and make the access twice, and the second acknowledge answered the next request.
      - High
-     - Each reset is synchronized into the other domain, both bridge halves are cleared while either is in reset, the ``clk`` half takes a new request only after seeing the request low, and each reset's minimum length covers the round trip.
+     - Each reset is synchronized into the other domain. While ``clk`` is in reset the ``cfg_clk`` half answers requests itself, and while ``cfg_clk`` is in reset the ``clk`` half finishes its access, drops its acknowledge and takes no new one. After any reset each half takes a new request only after seeing the request low, and each reset's minimum length covers the other half's answer.
      - ``+test=reset_register`` (each reset alone at every cycle of a register transfer, with a scoreboard of accesses and data)
    * - R7
      - ``rst_n`` alone while block 300 held tokens 19,200 to 19,220 in SRAM: the next append (token 19,221) started a fresh accumulator and overwrote the word, so the bound no longer covered the earlier tokens and a true top block could be pruned.
@@ -79,11 +79,11 @@ Review of the architecture
      - The survivor queue (about 3,600 flops and 1,900 um² for 224 bounds) was missing from the 8,300-flop budget and the 145 um side.
      - High, answered by R2
      - The queue is replaced by the bound table, which is in the budget.
-     - First synthesis's cell count, placed utilization
+     - Run record 001 (15,041 flops, 51.9% placed utilization)
    * - R12
      - A key-buffer slot stayed busy through its 8 cycles of reads, so four slots covered (4 - 1) x 8 = 24 cycles against a loop of 22 to 24 cycles. At a 24-cycle fabric latency a partition got 0.103 beats a cycle against the 0.125 it needs, about 5,000 cycles for 32 blocks.
      - Medium
-     - A slot may be requested again once its reads start, which covers 32 cycles, and the fabric's 16-cycle latency is a condition on the neighbour.
+     - A slot may be requested again once eight of its reads remain, at the start of its reads with 16 lanes, which covers 32 cycles against a loop of 25 at the fabric's 16-cycle latency, a condition on the neighbour. The loop must take at least 8 cycles and takes at least 10.
      - ``+test=workload`` with the fabric model at its full latency, and an assertion that the lanes never wait for a beat in steady state
    * - R13
      - Sign-off lets a netlist hold 1.5 times ``cells``, and ``cells`` is twice each estimate, so three times the estimate passes.
@@ -98,7 +98,7 @@ Review of the architecture
    * - R15
      - With the macros counted, 8% more cells moved utilization from 50% to about 52%, not the 54% that the requirements give for the final drop.
      - Medium
-     - Utilization is standard-cell area over the core area outside the SRAMs, which gives a side of about 140 um.
+     - Utilization is standard-cell area over the core area outside the SRAMs, from which the side is derived (156.87 um in run record 001).
      - Floorplan check, which reports utilization by this definition
    * - R16
      - The top's share of the IR-drop limit holds only with bumps on a 50 um pitch for each rail.
@@ -126,7 +126,7 @@ Second review
    * - S2
      - A key append accepted into the intake just before ``rst_n`` is cleared with it, while the projection unit counts it as sent and goes on with the next token. The partition rebuilds the block from its SRAM words, which miss the lost token, so a query whose best token is that one can prune a true top block.
      - High
-     - At most 16 accepted appends are ever unwritten, and after ``rst_n`` the projection unit resends its last 16 accepted appends in order before any new command. Merging makes a repeated token harmless. No append is accepted while a query runs, so none waits through a query.
+     - At most 50 accepted appends can be unwritten when ``rst_n`` is asserted (intake, command credits, command register and write stage of each partition), and after ``rst_n`` the projection unit resends its last 64 accepted appends in order before any new command. Merging makes a repeated token harmless. No append is written while a query runs.
      - ``+test=reset_append`` (``rst_n`` during appends with the resend, then a query whose best token was in the lost window), model test of the resend
    * - S3
      - An asynchronous reset assertion fed straight into synchronous-reset flops can land in the setup window of an edge, so that some position bits of the broadcast register take their reset value while the valid bit stays set. The partition, whose reset arrives two cycles later, writes one block's extremes into another block's word, and the SRAM keeps it. RTL simulation resets all flops on one edge and passes, and timing analysis does not see it.
@@ -142,7 +142,7 @@ Second review
      - One poor early pick: partition P, which sets the final threshold, scores its non-surviving block 0 first, so its root reaches the threshold only with its 33rd block, and a 34th block with a bound just below the threshold is already in flight. The query then takes 34 x 128 + 150 = 4,502 cycles.
      - High
      - A block in flight is abandoned as soon as its bound falls below the threshold, which is exact. The reference model's estimate of this case is 4,502 cycles without the rule and 4,378 with it. A second threshold from each partition's fourth-best score is not adopted, because the abandon rule needs no new port or top logic.
-     - Abandon rule and ``+test=workload``
+     - Abandon rule, the assertion in ``threshold_net`` that a root reaches every comparator in four cycles against the six allowed (active in every simulation), and ``+test=workload``
    * - S6
      - ``proj_ready`` has 1,176 - 765 - 35 = 376 ps from the clock edge at the ``clk`` pin, including the clock's insertion delay. On the balanced tree the flop would see the insertion of a partition 500 um away plus its own tree, and above about 250 ps at the slow corner the frozen interface fails. The miss shows only after clock trees.
      - High

@@ -15,8 +15,9 @@ timing figure here is an estimate until the run records give a measured one.
 Outline and pins
 ================
 
-The die is a 3:2 rectangle of about 610 x 407 um, set by the partition side
-(see the specification, section Floorplan). The LEF view gives every pin's
+The die is a 3:2 rectangle of about 677 x 452 um, set by the partition side
+of 156.87 um from the first partition synthesis and placement (run record 001,
+see the specification, section Floorplan). The LEF view gives every pin's
 layer and position.
 
 .. list-table::
@@ -83,7 +84,7 @@ released in either order.
      - Clears the whole ``clk`` domain and keeps the SRAM contents. A running query is dropped
    * - ``cfg_rst_n``
      - 16 ``cfg_clk`` cycles
-     - Clears the register port only
+     - Clears only the ``cfg_clk`` half of the register port
 
 Conditions on the neighbours
 ============================
@@ -91,9 +92,10 @@ Conditions on the neighbours
 The block relies on its neighbours for the following, and each condition is
 stated in full in the interface document.
 
-* The projection unit resends its last 16 accepted appends in order after
-  ``rst_n``, before any new command, and appends each block from its first
-  token (section Projection unit).
+* The projection unit resends its last 64 accepted appends in order after
+  ``rst_n``, before any new command, sends again any query that the reset
+  dropped, and appends each block from its first token (section Projection
+  unit).
 * The memory fabric returns beats in request order, 1 to 16 cycles after each
   request is accepted, and delivers every beat it owes within 64 cycles after
   ``rst_n`` rises (section Memory fabric). The block keeps at most 32 requests
@@ -101,8 +103,9 @@ stated in full in the interface document.
   request in nearly every cycle.
 * The sparse-attention unit discards a result that a reset cuts short before
   its ``res_last`` word (section Sparse-attention unit).
-* The register master uses the four-phase handshake and treats
-  32'hDEAD_0000 as the abort value (section Register port).
+* The register master uses the four-phase handshake, treats 32'hDEAD_0000 as
+  the abort value and lowers ``reg_req`` while ``cfg_rst_n`` is asserted
+  (section Register port).
 
 Power
 =====
@@ -111,7 +114,7 @@ The block has one supply, VDD and VSS, with no power domains. The top's grid
 is a mesh on M8 and M9 that drops onto each partition's M6 supply pins, and
 the block is fed from supply bumps on M9. The IR-drop analysis assumes VDD
 bumps on a 50 um pitch and VSS bumps on their own 50 um pitch over the whole
-die, about 12 x 8 of each. The chip's bump map must give at least that
+die, about 13 x 9 of each. The chip's bump map must give at least that
 density over the block, or the block's IR-drop figures do not hold. The static
 IR-drop limit of 2% on each rail is split as 1.5% in the top and 0.5% in each
 partition, and each SRAM is taken at 1.5 mW (48 mW for the 32).

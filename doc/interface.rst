@@ -89,12 +89,18 @@ Projection unit (``clk``)
      - West
      - Append: the token's 32 INT8 key channels. Query: the 32 INT8 query elements. Channel *c* is in bits [8c+7 : 8c]
 
-``proj_ready`` is low while ``rst_n`` is asserted, from a query's acceptance
-until that query completes (its last result word is taken, or for a query
-without words, every partition has finished), and while 16 accepted appends
-are not yet written to their SRAM words or the intake has no room. Its value
-in a cycle never depends on ``proj_valid`` or ``proj_kind`` in that cycle.
-After ``rst_n`` rises, ``proj_ready`` rises within five ``clk`` cycles.
+``proj_ready`` comes from a flop, so its value in a cycle never depends on
+``proj_valid`` or ``proj_kind`` in that cycle. It is low while ``rst_n`` is
+asserted and until the fourth ``clk`` edge after ``rst_n`` rises (the fifth if
+``rst_n`` rises within the synchronizer's setup window). It is also low while
+the intake's two entries, a head register and a skid entry, are full or about
+to fill, which happens when the head cannot be dispatched (for want of command
+credits, in the first cycles after a reset, or while a query waits for the
+previous one), and while a query runs. After a query is accepted the intake
+takes at most one more command, and then ``proj_ready`` stays low until the
+query completes. It rises again at the ``clk`` edge that follows the edge at
+which the last result word is taken, or, for a query without words, at which
+the merge takes the partitions' end markers.
 
 The projection unit must meet these conditions:
 
@@ -104,9 +110,13 @@ The projection unit must meet these conditions:
   defined bound.
 * Every token below *L* of a query has been appended before the query, and
   the fabric holds the same key for it.
-* After ``rst_n`` rises it resends, in order, its last 16 accepted appends
+* After ``rst_n`` rises it resends, in order, its last 64 accepted appends
   (all of them if it has sent fewer), before any new command. It may start in
-  the first cycle in which ``proj_ready`` is high.
+  the first cycle in which ``proj_ready`` is high. At most 50 accepted appends
+  can be unwritten when ``rst_n`` is asserted (specification, Command order).
+* A query accepted before ``rst_n`` and not complete is dropped, and it gets
+  no further words. The projection unit sends it again if it still needs the
+  result.
 
 Memory fabric (``clk``)
 -----------------------
@@ -149,7 +159,7 @@ Memory fabric (``clk``)
      - out
      - 1
      - South
-     - High whenever ``rst_n`` is not asserted
+     - High from the fourth ``clk`` edge after ``rst_n`` rises until ``rst_n`` is asserted
    * - ``mem_key_data``
      - in
      - 1,024
@@ -160,9 +170,10 @@ The fabric must meet these conditions:
 
 * It returns one beat for each accepted request, in the order in which the
   requests were accepted.
-* The beat is offered (``mem_key_valid`` high) at least 1 and at most 16
-  cycles after the edge at which its request was accepted. Because
-  ``mem_key_ready`` is high outside reset, it is also taken then.
+* The beat is taken at least 1 and at most 16 cycles after the edge at which
+  its request was accepted (``mem_key_valid`` high, at the soonest, in the
+  cycle that this edge begins). Because ``mem_key_ready`` is high outside
+  reset, a beat is taken in the first cycle in which it is offered.
 * It holds a beat while ``mem_key_ready`` is low.
 * It delivers every beat that it still owes within 64 cycles after ``rst_n``
   rises.
@@ -174,8 +185,9 @@ delivered), four for each partition. ``mem_req_ready`` may be low at any time.
 The throughput target assumes that it is high in nearly every cycle, because
 at full rate the slice requests a beat in nearly every cycle.
 
-For 64 cycles after ``rst_n`` rises, the slice offers no request, and it takes
-and discards every beat. This drain window is shown in ``STATUS`` bit 1.
+For 64 cycles after its own reset ends, until the 67th ``clk`` edge after
+``rst_n`` rises, the slice offers no request, and it takes and discards every
+beat. This drain window is shown in ``STATUS`` bit 1.
 
 Sparse-attention unit (``clk``)
 -------------------------------
@@ -215,6 +227,7 @@ with ``res_last`` on the final one, and a query with *L* = 0 gives none.
 ``res_ready`` may be low at any time, and the query then waits. A query cut by
 ``rst_n`` sends no further words, and its words so far end without
 ``res_last``. The sparse-attention unit must discard such a partial result.
+A query that the reset meets before its first word sends none.
 
 Register port (``cfg_clk``)
 ---------------------------
@@ -267,10 +280,27 @@ After a write its value is not specified. An access takes a few cycles of
 each clock, because the request crosses into ``clk`` and the acknowledge
 crosses back.
 
-The abort value is 32'hDEAD_0000. The ``cfg_clk`` half answers with it any
-request that is open when ``rst_n`` falls, or that is raised while the ``clk``
-domain is in reset, by raising ``reg_ack`` with ``reg_rdata`` at the abort
-value and holding it until ``reg_req`` falls.
+The abort value is 32'hDEAD_0000. While the ``clk`` domain is in reset, the
+``cfg_clk`` half answers requests itself. It raises ``reg_ack`` with
+``reg_rdata`` at the abort value and holds it until ``reg_req`` falls. It sees
+the ``clk`` reset from the first ``cfg_clk`` edge after ``rst_n`` falls until
+the third ``cfg_clk`` edge after ``rst_n`` rises, each one edge later if
+``rst_n`` changes within the synchronizer's setup window. The half takes a
+request up at the edge after the one at which it first samples ``reg_req``
+high, once the acknowledge of the previous access has fallen. A request that
+it takes up, or that is still waiting for its acknowledge, at an edge after
+the first of that span and up to its last gets the abort value. So a request
+that is open when ``rst_n`` falls, that is raised while ``rst_n`` is asserted,
+or whose ``reg_req`` is first sampled at the first or second ``cfg_clk`` edge
+after ``rst_n`` rises is aborted, and one first sampled at the third edge or
+later is served. An open request whose acknowledge arrives at the first
+``cfg_clk`` edge after ``rst_n`` falls gets its data.
+
+While ``cfg_rst_n`` is asserted ``reg_ack`` is low. After the release the
+``cfg_clk`` half takes no request until it has sampled ``reg_req`` low and the
+acknowledge of any earlier access has fallen. A request held high through the
+reset is therefore not answered until ``reg_req`` has fallen and risen again,
+so the register master must lower ``reg_req`` while ``cfg_rst_n`` is asserted.
 
 Test (both clocks)
 ------------------
@@ -334,7 +364,7 @@ not listed read as 0.
      - ``STATUS``
      - RO
      - 0
-     - [0] a query is running, [1] the fetch drain window is active, [2] the intake holds a command not yet dispatched
+     - [0] a query is running (from its dispatch to the partitions until it completes), [1] the fetch drain window is active, [2] the intake holds a command not yet dispatched
    * - 0x002
      - ``QUERIES``
      - RO
@@ -344,7 +374,7 @@ not listed read as 0.
      - ``LAST_CYCLES``
      - RO
      - 0
-     - ``clk`` cycles from the last completed query's acceptance to its last result word, or to its completion for a query without words
+     - ``clk`` edges from the edge at which the last completed query was accepted at the pins to the edge at which its last result word was taken, or, for a query without words, at which the merge took the partitions' end markers
    * - 0x004
      - ``SCRATCH``
      - RW
@@ -379,17 +409,17 @@ not listed read as 0.
      - ``P_SCORED``
      - RO
      - 0
-     - Blocks whose scoring completed in the running or last query
+     - Blocks scored to the end in the running or last query, whether or not the heap kept them
    * - 0x02
      - ``P_PRUNED``
      - RO
      - 0
-     - Blocks of the context dropped because their bound was below the threshold, at the scan, on a pass of the comparator or at the pick
+     - Blocks whose pending bit a pass of the prune comparator cleared because their bound was below the threshold. A block already below the threshold when it was scanned, or refused at the pick, is counted when the next pass clears it
    * - 0x03
      - ``P_ABANDONED``
      - RO
      - 0
-     - Blocks abandoned while being fetched or scored
+     - Blocks abandoned after their pick. Each is counted once, in the cycle in which its requests stop if some were still to be issued, or else when its 16th beat is skipped at the key buffer's read head
    * - 0x04 to 0x07
      - reserved
      -
@@ -407,9 +437,10 @@ not listed read as 0.
      - Reads 0
 
 The eight windows reserve 64 words for the masks in all. The three counters
-clear when the partition starts a query. When a query completes, each
-partition's ``P_SCORED`` + ``P_PRUNED`` + ``P_ABANDONED`` equals the number of
-its blocks in the context.
+clear when the partition starts a query. From the cycle in which a partition's
+``query_done`` rises, its ``P_SCORED`` + ``P_PRUNED`` + ``P_ABANDONED`` equals
+the number of its blocks in the context. With ``prune_disable`` set,
+``P_PRUNED`` and ``P_ABANDONED`` stay 0.
 
 Resets at the ports
 ===================
@@ -423,24 +454,24 @@ Resets at the ports
      - After it ends
    * - ``proj_*``
      - ``proj_ready`` low (``rst_n``)
-     - ``proj_ready`` high within five cycles of ``rst_n`` rising. A command offered then is taken, a query included
+     - ``proj_ready`` high from the fourth ``clk`` edge after ``rst_n`` rises. A command offered then is taken, a query included, and sent to the partitions at the eighth edge at the soonest
    * - ``mem_req_*``
      - ``mem_req_valid`` low (``rst_n``)
-     - No request for 64 cycles after ``rst_n`` rises
+     - No request during the drain window, up to the 67th edge after ``rst_n`` rises
    * - ``mem_key_*``
      - ``mem_key_ready`` low (``rst_n``)
-     - High. Beats in the first 64 cycles after ``rst_n`` rises are discarded
+     - High from the fourth edge after ``rst_n`` rises. Beats taken during the drain window are discarded
    * - ``res_*``
      - ``res_valid`` low (``rst_n``)
      - No word until a query completes
    * - ``reg_*``
      - ``reg_ack`` low (``cfg_rst_n``). With ``rst_n`` alone, requests are answered with the abort value
-     - After ``cfg_rst_n``, a request is served, also one that was held high through the reset. After ``rst_n``, a request within about four ``cfg_clk`` cycles may still get the abort value, and later ones are served
+     - After ``cfg_rst_n``, a request is taken only once ``reg_req`` has been seen low. After ``rst_n``, a request first sampled at the first or second ``cfg_clk`` edge still gets the abort value, and later ones are served (section Register port)
 
 The specification's section Clocks, modes and resets gives what each reset
 clears and keeps. In short, ``rst_n`` clears every ``clk`` register and keeps
-the SRAM contents, and ``cfg_rst_n`` clears only the register port and the
-bridge.
+the SRAM contents, and ``cfg_rst_n`` clears only the register port, the
+``cfg_clk`` half of the bridge.
 
 Where requests meet
 ===================
@@ -452,13 +483,17 @@ Where requests meet
    * - Requests
      - Outcome
    * - Key append and query at the intake
-     - Taken in order of acceptance. Every append accepted before a query is written before that query's bound scan, and no append is accepted while a query runs
+     - Taken in order of acceptance. After a query the intake accepts at most one more command before the query completes, and that command waits. Every append accepted before a query is written before that query's bound scan, and no append is written while a query runs
+   * - Query accepted while the previous one runs or drains
+     - Waits in the intake until the previous query has completed and all eight drains have ended
    * - Appends to two blocks of one partition, interleaved
      - Each block keeps its own extremes. An append to a block other than the accumulator's reads that block's SRAM words first
    * - Fetch requests of two or more partitions in one cycle
      - The arbiter takes them round robin. The order on ``mem_req_*`` is free, and the bench must accept any order. Beats go back to their partitions in request order
    * - Beats for an abandoned block
-     - Taken from the fabric and discarded by the partition
+     - Taken from the fabric. The partition does not write those that arrive after the abandon and reads none of them
+   * - Beat at a partition with no request outstanding
+     - Ignored by the partition
    * - Beats during the drain window
      - Taken and discarded
    * - Root changes of several partitions in one cycle
@@ -475,14 +510,16 @@ Where requests meet
      - A write leaves no lasting effect. A read returns its data or the abort value (order free). The access is never made twice
    * - Register access and ``cfg_rst_n``
      - A write takes effect if the ``clk`` half had already taken it, and a read has no side effect. The user repeats the access. It is never made twice
+   * - Register request held high through ``cfg_rst_n``
+     - Not answered until ``reg_req`` has fallen and risen again
    * - Read of a reserved address or of ``P_MASK0`` to ``P_MASK7``
      - Returns 0
    * - Write to a read-only or reserved address
      - Ignored and acknowledged
    * - Appends accepted before ``rst_n`` and not yet written
-     - Lost, at most 16. The projection unit's resend restores the SRAM words exactly
+     - Lost, at most 50. The projection unit's resend of its last 64 restores the SRAM words exactly
    * - Query accepted in the first cycle after ``rst_n``
-     - Taken. Its bound scan starts at once and its fetches after the drain window
+     - Taken, and sent to the partitions at the eighth ``clk`` edge after ``rst_n`` rises at the soonest. Its bound scan starts when it reaches the partitions and its fetches after the drain window
 
 Partition ports
 ===============
@@ -506,7 +543,7 @@ edge. ``clk`` drives the partition, and every other port is timed on it.
    * - ``rst_in``
      - in
      - 1
-     - Synchronous reset, active high, from the top's spine flop and registered at the port
+     - Synchronous reset, active high, from the top's spine flop. The port flop is the partition's reset
    * - ``part_id``
      - in
      - 3
@@ -534,11 +571,11 @@ edge. ``clk`` drives the partition, and every other port is timed on it.
    * - ``cmd_credit``
      - out
      - 1
-     - One-cycle pulse when an entry of the four-entry command queue frees. A partition queues queries and its own appends and ignores other appends, which take no entry and return no credit
+     - One-cycle pulse when a command moves from the four-entry command queue into the command register. A running query stays in the command register until its end marker is sent, so up to four more commands can queue behind it. A partition queues queries and its own appends and ignores other appends, which take no entry and return no credit
    * - ``fetch_valid``
      - out
      - 1
-     - One fetch request a pulse, at most four outstanding
+     - One fetch request a pulse, at most four outstanding. All 16 beats of a picked block are requested in order unless the block is abandoned
    * - ``fetch_block``, ``fetch_beat``
      - out
      - 11, 4
@@ -546,7 +583,7 @@ edge. ``clk`` drives the partition, and every other port is timed on it.
    * - ``key_valid``
      - in
      - 1
-     - This partition's beat is on ``key_data``
+     - This partition's beat is on ``key_data``. Beats arrive in request order, each at least four cycles after the ``fetch_valid`` pulse of its request. A beat that arrives with no request outstanding is ignored
    * - ``key_data``
      - in
      - 1,024
@@ -554,7 +591,7 @@ edge. ``clk`` drives the partition, and every other port is timed on it.
    * - ``root_valid``, ``root_seq``, ``root_score``
      - out
      - 1, 1, 16
-     - The local root: the heap is full for the query with sequence bit ``root_seq``, and its worst score
+     - The local root: the heap is full for the query with sequence bit ``root_seq``, and its worst score. Cleared when the partition starts a query and held from the time it has finished, through the drain
    * - ``thr_valid``, ``thr_seq``, ``thr_score``
      - in
      - 1, 1, 16
@@ -562,7 +599,7 @@ edge. ``clk`` drives the partition, and every other port is timed on it.
    * - ``query_done``
      - out
      - 1
-     - Level, the partition has finished scoring the query with sequence bit ``root_seq``. Cleared at the next query's start
+     - Level, the partition has finished scoring the query with sequence bit ``root_seq``. It rises one cycle after the partition's internal done flag, with the first drained item, and is cleared when the next query starts. The top does not use it
    * - ``drain_credit``
      - in
      - 1
@@ -570,7 +607,7 @@ edge. ``clk`` drives the partition, and every other port is timed on it.
    * - ``drain_valid``
      - out
      - 1
-     - One drained item a pulse, after ``query_done``, while credits remain
+     - One drained item a pulse, from the cycle in which ``query_done`` rises, while credits remain
    * - ``drain_end``
      - out
      - 1
@@ -578,7 +615,7 @@ edge. ``clk`` drives the partition, and every other port is timed on it.
    * - ``drain_score``, ``drain_block``
      - out
      - 16, 11
-     - The drained entry
+     - The drained entry, 0 with ``drain_end``
    * - ``preg_valid``, ``preg_write``
      - in
      - 1, 1
@@ -590,7 +627,7 @@ edge. ``clk`` drives the partition, and every other port is timed on it.
    * - ``preg_rvalid``, ``preg_rdata``
      - out
      - 1, 32
-     - One pulse for every access, reads and writes, a fixed number of cycles later, with the read data
+     - One pulse for every access, reads and writes alike, three ``clk`` edges after the ``preg_valid`` pulse at the pin, with the read data. ``P_MASK0`` to ``P_MASK7`` and unlisted offsets read 0
 
 The top keeps four command credits for each partition. An append to
 partition *p* takes one of *p*'s, and a query takes one of every partition's.

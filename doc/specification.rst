@@ -107,9 +107,12 @@ fakeram_256x128 ORs a write into the old word, so appending -1 and then +5 to
 one channel would read back as -1, and it drives X on its output while
 ``ce_in`` is low. The project therefore has its own model of the macro, which
 overwrites as the macro's Liberty view describes, registers its read and holds
-``rd_out`` while ``ce_in`` is low. That model is the macro's model in every
-simulation and in the sign-off configurations. The RTL uses read data only in
-the cycle after the read.
+``rd_out`` while ``ce_in`` is low. A read in a write cycle returns the old
+word. That model is the macro's model in every simulation and in the sign-off
+configurations. The RTL uses read data only in the cycle after a read. It
+never reads in a write cycle, because the read for rule 3 waits while a
+write-through is pending and the bound scan runs only while no append is in
+progress.
 
 Bounds and scores
 -----------------
@@ -154,12 +157,14 @@ Bound table and best-first selection
 
 Each bound goes into the bound table, which holds a 16-bit bound and a pending
 bit for each of the partition's 256 blocks. A full scan takes 1,024 cycles and
-runs alongside exact scoring. While a block is being scored, the selector
-passes over the table, at least four entries a cycle, and picks the pending
-block that ranks first by bound. During the scan it picks among the bounds
-written so far. Picking a block clears its pending bit. The next block is
-picked when the current block's last fetch request is issued, about 32 cycles
-before its scoring ends, so the lanes do not wait between blocks.
+runs alongside exact scoring. Writing a bound sets the block's pending bit.
+The selector passes over the table continuously, eight entries a cycle, so a
+pass takes 32 cycles plus a five-stage pipeline. At the end of each pass it
+offers as candidate the pending block that ranks first by bound among those
+not below *T*. During the scan it chooses among the bounds written so far.
+Picking the candidate clears its pending bit and restarts the pass. The next
+block is picked when the current block's last fetch request is issued, about
+32 cycles before its scoring ends, so the lanes do not wait between blocks.
 
 Best-first order matters. Scanning in index order fills the heap with
 arbitrary blocks, and with random block scores about 90 to 100 blocks a
@@ -171,19 +176,29 @@ Threshold, prune and abandon
 The threshold *T* of a partition is the larger of its local root and the
 global threshold of the running query. The local root is the score of the
 heap's worst entry once the heap holds 32 valid entries. Before that the
-partition has no root, which is encoded as -32,768 and lies below every bound.
+partition has no root. No maximum is formed in the partition. Every
+comparison against *T* is made by two comparators side by side, one against
+the heap's root and one against the global threshold's input flop, each used
+only while its value is valid, which keeps the root's path short.
 
 The prune comparator clears, on each pass of the selector, the pending bit of
-every block whose bound is strictly below *T*. A picked block is fetched only
-if its bound is at least *T* at the pick. A block whose bound equals *T* is
-kept, because its score could equal *T* and still win on its block index.
+every block whose bound is strictly below *T*. A candidate is picked only if
+its bound is at least *T* in the cycle of the pick. A candidate refused there
+stays pending, as does a block whose bound is already below *T* when it is
+scanned, and the next pass over its entry clears it. A block whose bound
+equals *T* is kept, because its score could equal *T* and still win on its
+block index.
 
-A block that is being fetched or scored is abandoned as soon as its bound
-falls strictly below *T*. Its remaining fetch requests are not issued, its
-partial score is dropped, and the partition counts the beats that it still
-expects for the block and discards them when they arrive. This is exact,
-because the block's score is at most its bound, which is below *T*. The
-Throughput section shows the case that needs it.
+A block that has been picked is abandoned once its bound is found strictly
+below *T*. The check is made in every cycle in which the block still has
+requests to issue, when each of its beats arrives, and when the reads of each
+of its beats would start. Its remaining fetch requests are then not issued,
+its arriving beats are not written, and its beats already in the key buffer
+are skipped without being read, so its partial score never reaches the heap.
+Once one beat of a block is skipped, every later beat of the block is skipped
+too. A block whose last beat has started its reads is scored to the end. This
+is exact, because the block's score is at most its bound, which is below *T*.
+The Throughput section shows the case that needs it.
 
 Bit 0 of a partition's ``P_CONTROL`` register (``prune_disable``) turns off the
 prune comparator, the check at the pick and the abandon rule, so that every
@@ -196,11 +211,12 @@ Exact scoring
 
 For each picked block the partition issues 16 fetch requests, one for each
 1,024-bit beat of four tokens, and keeps the beats in a four-beat key buffer.
-A slot may be requested again as soon as its reads start. The exact scorer
-has ``LANES`` INT8 MAC lanes and takes 32 / ``LANES`` cycles a token, which is
-two cycles a token and 128 cycles a block with 16 lanes. Beats of the last
-block that hold only tokens at or beyond *L* may or may not be fetched, and
-their contents are ignored.
+The exact scorer has ``LANES`` INT8 MAC lanes and takes 32 / ``LANES`` cycles
+a token, which is two cycles a token, eight cycles a beat and 128 cycles a
+block with 16 lanes. A slot is freed for a new request once eight of its
+reads remain, which with 16 lanes is the cycle in which its reads start (see
+Key stream and key buffer). Every picked block is fetched in full, all 16
+beats, and tokens at or beyond *L* are read but not scored.
 
 Heap
 ----
@@ -225,21 +241,39 @@ the query (``cmd_seq``). Each partition sends its root from a flop as
 ``thr_valid`` is set and ``thr_seq`` matches its own query, so a high
 threshold left over from one query never prunes the next.
 
-A root change reaches the prune comparators four cycles later: the
-partition's output flop, the top's capture flop, the maximum of eight into the
-top's output flop, and the partition's input flop. The requirements allow six.
-Thresholds only rise during a query.
+A partition clears ``root_valid`` and ``root_score`` when it starts a query
+and holds them once it has finished. Draining empties the heap, and holding
+the root output keeps the drain from lowering the global threshold of the
+running query. Thresholds therefore only rise during a query.
+
+The heap's root feeds the partition's own comparators in the next cycle. A
+change of the heap's root reaches the other partitions' comparators four
+cycles later: the partition's root output flop, the top's capture flop, the
+maximum of eight into the top's output flop, and the partition's input flop.
+The requirements allow six. An assertion in ``threshold_net`` checks in every
+simulation that each valid root of the running query is covered by the
+threshold that the top sends two cycles after the root reaches the top, which
+is the four-cycle path.
 
 Merge and result
 ----------------
 
-A partition has finished when its scan is complete and no block is pending at
-or above *T* or in flight. It then raises ``query_done`` and drains its heap
-best first, followed by an end marker, under credits from the top's four-entry
-drain queue for that partition. The top repeatedly takes the head that ranks
-first among the eight queues and sends min(32, *nb*) result words, with
-``res_last`` on the final one. A query with *L* = 0 completes without any
-word.
+A partition has finished when its scan is complete, a whole pass of the
+selector after the scan has found no candidate, and no block is in flight.
+It then sets its done flag and starts to drain, and its ``query_done`` output
+follows the flag one cycle later, together with the first drained item. It
+drains every valid heap entry, best first (up to 32), and then an end marker. Each item takes one of four drain credits. The partition resets
+its credits to four when it starts a query, and the top returns one for each
+item that it takes from the partition's four-entry drain queue.
+
+The merge starts once each of the eight queues has a head. In every cycle it
+takes the head that ranks first, end markers ranking last, and it sends
+min(32, *nb*) result words with ``res_last`` on the final one. It goes on
+taking and discarding the entries of every drain, beyond the words sent,
+until all eight queues show their end markers, and then takes the eight
+markers together. Only then can the next query be dispatched. A query with
+*L* = 0 gives no word. A query completes when its last word is taken, or, for
+*L* = 0, when the merge takes the end markers.
 
 .. list-table:: Result word
    :header-rows: 1
@@ -263,17 +297,53 @@ kept by its own partition's heap.
 Command order
 -------------
 
-Appends and queries share the intake and are taken in the order in which they
-are accepted. ``proj_ready`` stays low from a query's acceptance until the
-query completes, so appends never reach the SRAMs while a bound scan reads
-them. Every partition sees every command. It queues queries and its own
-appends in a four-entry command queue and ignores other partitions' appends.
-The top holds four command credits for each partition. An append to
-partition *p* takes one of *p*'s credits and a query takes one of every
-partition's, and a partition returns a credit with a one-cycle pulse on
-``cmd_credit``. At most 16 accepted appends are ever waiting to be written to
-their SRAM words. While 16 wait, ``proj_ready`` stays low. The resend rule in
-the Resets section depends on this limit.
+Appends and queries share the intake and are taken in the order of
+acceptance. The intake holds two commands, a head register at the pins and a
+skid entry, and dispatches the head into the spine registers, which broadcast
+it to every partition. Each partition queues queries and its own appends in a
+four-entry command queue and ignores other partitions' appends. From the
+queue a command moves into the command register. An append stays there until
+the bounds store takes it, and a query stays for the whole of its run, drain
+included. The partition pulses ``cmd_credit`` when a command moves into the
+command register. The top holds four command credits for each partition. An
+append to partition *p* takes one of *p*'s and a query one of every
+partition's. Because a running query sits in the command register, up to four
+more commands can queue behind it in each partition.
+
+The top dispatches an append while no query is running, and a query when no
+query is running, the previous query's drains have all ended and every
+partition has a credit. A query runs from its dispatch until it completes.
+After a query is accepted the intake takes at most one more command, and then
+``proj_ready`` stays low until the query completes. An append accepted behind
+a query is dispatched when the query completes, while the partitions may
+still be draining, and it waits in their command queues until they have sent
+their end markers. A partition starts a query only when its bounds store is
+idle, so every append accepted before a query is written before that query's
+bound scan, and no append reaches the SRAMs while a scan reads them.
+
+The intake places no limit on accepted appends that are not yet written to
+their SRAM words. The table bounds how many can be waiting when ``rst_n`` is
+asserted, with the appends spread over all eight partitions.
+
+.. list-table:: Accepted appends not yet written
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Where
+     - At most
+   * - Intake head and skid entry
+     - 2
+   * - Commands holding a partition's four credits, in the spine register, the partition's port register, its command queue, or its command register until the credit is back at the top
+     - 8 x 4
+   * - A partition's command register after its credit is back
+     - 8 x 1
+   * - An append taken by a partition's bounds store, written in the next cycle
+     - 8 x 1
+   * - Total
+     - 50
+
+The resend rule (A reset of ``clk`` alone) uses 64, the next round number, so
+that a later stage on this path needs no change to the interface.
 
 Throughput
 ==========
@@ -326,10 +396,10 @@ The estimate models eight partitions at block level: one bound every four
 cycles, 128 cycles a block, the next pick 32 cycles before the current block
 ends, 24 cycles of fetch round trip when the lanes have nothing picked,
 the local root used one cycle after it changes and the global threshold four
-cycles after, and 150 cycles for the rest. If a partition waits for the beats
-already requested for an abandoned block before it drains, the case takes up
-to one round trip more, about 4,401 cycles. The testbench's sustained workload
-(``+test=workload``) measures the real figure.
+cycles after, and 150 cycles for the rest. A partition finishes only when the
+beats already requested for an abandoned block have arrived, so the case can
+take up to one round trip more, about 4,401 cycles. The testbench's sustained
+workload (``+test=workload``) measures the real figure.
 
 Key stream and key buffer
 -------------------------
@@ -340,35 +410,53 @@ in nearly every cycle. The fabric returns beats in request order, the top's
 arbiter takes the partitions' requests round robin, and a partition requests
 only beats for which it has a free slot, so the top never holds a beat back.
 
-Four slots of eight cycles of reads each cover a loop of 32 cycles, because a
-slot can be requested again once its reads start. The loop from a request to
-the beat in the buffer is about 23 cycles.
+A slot is freed, and its credit returned to the request stage, in the cycle
+in which eight of its reads remain, which with 16 lanes is the cycle in which
+its reads start. The table gives the loop from that cycle to the new beat's
+write into the same slot, counted in clock edges.
 
 .. list-table:: Fetch loop
    :header-rows: 1
    :widths: 70 30
 
    * - Stage
-     - Cycles
-   * - Partition's request flop to the top's capture flop
+     - Edges
+   * - Slot credit returned
      - 1
-   * - Arbiter, request register and ``mem_req`` pins
-     - 2
-   * - Fabric, from acceptance to the beat (at most)
-     - 16
-   * - Beat capture in the spine
+   * - Request to the partition's ``fetch_valid`` flop
      - 1
-   * - Spine to the partition's key input flop
+   * - Top's capture flop
+     - 1
+   * - Partition's request queue in the top
+     - 1
+   * - Request register at the ``mem_req`` pins
+     - 1
+   * - Acceptance by the fabric
+     - 1
+   * - Fabric, from acceptance to the beat's transfer
+     - 1 to 16
+   * - Broadcast register (``key_valid``, ``key_data``)
+     - 1
+   * - Partition's key input flop
      - 1
    * - Key buffer write
      - 1
-   * - Arbitration wait when requests collide (typical)
-     - 1
-   * - Total
-     - about 23
+   * - Total, without arbitration waits
+     - 10 to 25
 
-That leaves nine cycles of cover. The throughput figure also needs the fabric
-to accept a request in nearly every cycle.
+The slot's last read is taken into the scorer at the eighth edge, so the new
+beat may be written at that edge or later. Inside the partition the loop
+spends four edges (credit, ``fetch_valid`` flop, key input flop, write), so a
+beat's ``key_valid`` must reach the partition at least four cycles after the
+``fetch_valid`` pulse of its request. The top's own stages give five cycles
+and the fabric at least one more, six in all.
+
+Four slots hold 32 cycles of reads, so the new beat is needed 32 cycles after
+the slot is freed. At the fabric's limit of 16 cycles the loop takes 25,
+which leaves seven cycles for arbitration waits, when several partitions
+request in one cycle, and for cycles in which the fabric does not accept. The
+throughput figure therefore needs the fabric to accept a request in nearly
+every cycle.
 
 Units
 =====
@@ -380,19 +468,21 @@ Units
    * - Unit
      - Role
    * - ``bounds_store``
-     - Four ``bounds_sram`` wrappers, the append accumulator and its read-merge-write
+     - Four ``bounds_sram`` wrappers, the append accumulator and its read-merge-write, the bound scan's reads
    * - ``bound_scorer``
      - Eight INT8 MACs, four cycles a block, the rounding shift
    * - ``bound_table``
      - Bounds and pending bits, selector, prune comparator
    * - ``key_fetch``
-     - Fetch requests, slot credits, four-beat key buffer, dropping of abandoned beats
+     - Fetch requests, slot credits, four-beat key buffer and its read sequencer, abandon
    * - ``exact_scorer``
      - ``LANES`` MAC lanes, adder tree, block maximum
    * - ``topk_heap``
      - 32-entry ordered heap and its root
    * - ``partition_ctrl``
-     - Command queue, query sequencing, abandon, drain, partition registers and counters
+     - Command queue and command register, query sequencing, drain
+   * - ``partition_regs``
+     - Partition registers and counters
    * - ``proj_intake``
      - Capture at the west pins, skid buffer, broadcast, command credits
    * - ``key_stream``
@@ -403,6 +493,8 @@ Units
      - Drain queues and credits, merge, result port
    * - ``reg_port``, ``reg_bridge``, ``slice_regs``
      - Register handshake on ``cfg_clk``, crossing into ``clk``, the top's registers
+   * - ``prune_compare``, ``stream_fifo``, ``port_skid``
+     - Bound against the two thresholds, register FIFO, registered valid/ready output with one skid entry
    * - ``reset_sync``, ``sync_cell``, ``clock_gate``, ``bounds_sram``
      - Wrappers for the reset synchronizer, two-flop synchronizer, ICG and SRAM macro
 
@@ -471,19 +563,21 @@ Clock gating and scan
 ---------------------
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
-enable on ``scan_en``. They gate the exact scorer, the key buffer, the bound
-scorer and the heap, which idle for most cycles. A synchronous reset needs
-clock edges, so every gate is forced open while its domain is in reset.
+enable on ``scan_en``. They sit in the partitions only and gate the exact
+scorer, each of the four key-buffer slots, the bound scorer and the heap,
+which idle for most cycles. A synchronous reset needs clock edges, so every
+gate is forced open while the partition is in reset.
 
 Scan is full scan. The flow replaces flops with scan flops after the
 floorplan and stitches chains by location after global placement. Each
 partition has four chains, and the top has four chains on ``clk`` and one on
-``cfg_clk``, so no chain crosses between clocks and none ends on a
-synchronizer's first stage. That makes 37 chains with 37 ``scan_in`` and 37
-``scan_out`` pins at the north edge, numbered as in the interface document.
-With about 12,900 flops a partition, a partition chain is about 3,200 flops
-long, or 32 us of shift at 100 MHz. The ``reset_sync`` flops, which have an
-asynchronous reset, stay out of the chains.
+``cfg_clk``, so no chain crosses between clocks. That makes 37 chains with 37
+``scan_in`` and 37 ``scan_out`` pins at the north edge, numbered as in the
+interface document. In the first partition synthesis and placement (run
+record 001) a partition has 15,041 flops, all in its chains, and a chain is
+3,758 to 3,761 flops long, or 37.6 us of shift at 100 MHz. The two-flop
+synchronizers and the ``reset_sync`` flops, which have an asynchronous reset,
+stay out of the chains.
 
 Reset structure
 ---------------
@@ -493,25 +587,31 @@ Each reset pin is asserted asynchronously and released synchronously by
 thing directly: it gates the port outputs ``proj_ready``, ``mem_req_valid``,
 ``mem_key_ready`` and ``res_valid`` (``rst_n``) and ``reg_ack`` (``cfg_rst_n``),
 each of which is a flop ANDed with it, so that no transfer completes on the
-edge at which a reset takes hold. Every other flop has a synchronous reset
-driven from a distribution flop clocked behind ``reset_sync``, so every
-synchronous reset asserts and releases on a clock edge. Were the asynchronous
+edge at which a reset takes hold. Every other reset is synchronous and comes
+from a distribution flop clocked behind ``reset_sync``, so every synchronous
+reset asserts and releases on a clock edge. Were the asynchronous
 assertion fed to synchronous-reset flops directly, it could meet one flop's
 setup window and miss another's, and a half-reset append could still write one
 block's extremes into another block's word, which the SRAM keeps through the
 reset. ASAP7's scan flops have no asynchronous reset, which is why the rest of
 the design uses synchronous resets.
 
-The partitions take ``rst_n`` from a spine flop (``rst_in``), register it at
-the port and distribute it again. The reset path from the ``rst_n`` pin to a
-partition is no longer than the command path from the ``proj_*`` pins, so a
-command accepted in the first cycle after the release meets a partition that
-is already out of reset. Each domain's reset also crosses into the other
-domain through a two-flop synchronizer, and both halves of the register
-bridge are cleared while either side is in reset. After any reset the
-``clk`` half takes a new request only once it has seen the request low, so an
-access is never made twice and a late acknowledge never answers the next
-request.
+The partitions take ``rst_n`` from the top's distribution flop through a spine
+flop (``rst_in``) and their own port flop, which is the partition's reset, so
+they leave reset two cycles after the top. The top therefore dispatches no
+command for four cycles after its own reset ends. ``proj_ready`` still rises
+in the first cycle after the top's reset ends, and a command accepted then
+waits in the intake.
+
+Each domain's reset also reaches the other domain through a ``reset_sync`` of
+its own and a distribution flop. While ``clk`` is in reset, the ``cfg_clk``
+half of the register bridge answers requests with the abort value and passes
+none on. While ``cfg_clk`` is in reset, the ``clk`` half finishes an access it
+has started, drops its acknowledge and takes no new request. After any reset
+the ``clk`` half takes a new request only once it has seen the request low,
+and the ``cfg_clk`` half only once it has seen ``reg_req`` low and the
+acknowledge low, so an access is never made twice and a late acknowledge
+never answers the next request.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -530,8 +630,47 @@ request.
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 16 ``cfg_clk`` cycles (80 ns)
-     - ``reg_port``, the ``cfg_clk`` half of the bridge, and through its synchronizer the ``clk`` half
+     - ``reg_port``, the ``cfg_clk`` half of the bridge
      - Every ``clk`` register, running queries and appends
+
+Clock-domain crossings
+----------------------
+
+The register bridge is the only path between ``clk`` and ``cfg_clk``. Its
+levels cross through two-flop synchronizers, and its address and data cross
+as qualified data, which stays stable while the level that qualifies it is
+high and is sampled only after that level has been seen through its
+synchronizer. The constraints bound every path between the clocks to one
+``clk`` period.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Instance
+     - Direction
+     - Kind
+   * - ``u_reg_bridge.u_req_sync``
+     - ``cfg_clk`` to ``clk``
+     - Synchronizer of the request level
+   * - ``u_reg_port.u_ack_sync``
+     - ``clk`` to ``cfg_clk``
+     - Synchronizer of the acknowledge level
+   * - ``u_reg_port.reg_write_q``, ``reg_addr_q``, ``reg_wdata_q``
+     - ``cfg_clk`` to ``clk``
+     - Qualified data, held while the request level is high
+   * - ``u_reg_bridge.ack_rdata_q``
+     - ``clk`` to ``cfg_clk``
+     - Qualified data, held while the acknowledge level is high
+   * - ``u_clk_reset``, ``u_cfg_reset``
+     - Reset pin to its own domain
+     - Reset synchronizers
+   * - ``u_clk_reset_in_cfg``
+     - ``rst_n`` to ``cfg_clk``
+     - Reset synchronizer, carries the ``clk`` reset to the ``cfg_clk`` half
+   * - ``u_cfg_reset_in_clk``
+     - ``cfg_rst_n`` to ``clk``
+     - Reset synchronizer, carries the ``cfg_clk`` reset to the ``clk`` half
 
 A reset of ``clk`` alone
 ------------------------
@@ -540,42 +679,52 @@ When ``rst_n`` is asserted on its own, the following happens.
 
 * ``proj_ready``, ``mem_req_valid``, ``mem_key_ready`` and ``res_valid`` fall
   at once, and no transfer completes on these ports until the release.
-* A running query is dropped. Words already sent end without ``res_last``.
+* A running query is dropped, and so is a query that was accepted but not yet
+  dispatched. Words already sent end without ``res_last``.
 * All ``clk`` state is lost except the SRAM contents. The accumulators become
   invalid, so the first append to a block after the release that is not the
   block's first token reads and merges the block's SRAM words (rule 3 of Key
   appends).
 * Appends accepted but not yet written to their SRAM words are lost, at most
-  16 of them. After the release the projection unit resends its last 16
-  accepted appends in order, before any new command. Merging a token that was
-  already written changes nothing, and a resent first token restarts its block
-  with the block's later tokens following it in the resend, so the SRAM words
-  end as if no reset had happened.
-* For 64 cycles after the release the top keeps ``mem_key_ready`` high and
-  discards every beat that arrives, and it issues no fetch. At most 32 beats
-  (four a partition) can be outstanding when the reset hits, and the fabric
-  returns them within that window. This fetch drain window is shown as
-  ``STATUS`` bit 1.
-* A query can still be accepted in the first cycle after the release. Its bound
-  scan starts at once and its fetches start when the window ends.
-* On the register port the ``cfg_clk`` half finishes any request that is open
-  when the reset hits, or that is raised while ``clk`` is in reset. It raises
-  ``reg_ack`` with ``reg_rdata`` = 32'hDEAD_0000 (the abort value), holds it
-  until ``reg_req`` falls and then takes requests again. A write that meets the
-  reset leaves no lasting effect, because ``rst_n`` clears every ``clk``-side
-  register. A read that meets it returns either its data or the abort value.
+  50 of them (Command order). After the release the projection unit resends
+  its last 64 accepted appends in order, before any new command. Merging a
+  token that was already written changes nothing, and a resent first token
+  restarts its block with the block's later tokens following it in the
+  resend, so the SRAM words end as if no reset had happened.
+* The top's reset ends at the third ``clk`` edge after ``rst_n`` rises, and
+  ``proj_ready`` and ``mem_key_ready`` rise at the fourth (each one edge later
+  if ``rst_n`` rises within the synchronizer's setup window). The intake sends
+  no command to the partitions before the eighth edge, so a command accepted
+  earlier, a query included, waits in the intake.
+* For 64 cycles after the top's reset ends the top issues no fetch and takes
+  and discards every beat. At most 32 beats (four a partition) can be
+  outstanding when the reset hits, and the fabric returns them within that
+  window. This fetch drain window is shown as ``STATUS`` bit 1. A partition
+  also ignores a beat that arrives while it has no request outstanding, but
+  the window is still needed, because a beat owed from before the reset that
+  arrived after the first new request would be steered to that request.
+* On the register port the ``cfg_clk`` half answers requests with the abort
+  value 32'hDEAD_0000 from shortly after ``rst_n`` falls until up to three
+  ``cfg_clk`` cycles after it rises. The interface document gives the exact
+  span (section Register port). A write that meets the reset leaves no lasting
+  effect, because ``rst_n`` clears every ``clk``-side register and nothing is
+  passed on after the abort. A read that meets it returns either its data or
+  the abort value.
 
 A reset of ``cfg_clk`` alone
 ----------------------------
 
-When ``cfg_rst_n`` is asserted on its own, ``reg_ack`` falls at once, and the
-``cfg_clk`` half of the bridge and, through its synchronizer, the ``clk`` half
-are cleared. Queries, appends, result words and every ``clk`` register carry on
-untouched. A write cut short by the reset takes effect if the ``clk`` half had
-already taken the request and not otherwise, and a read has no side effect.
-The user cannot tell which, so it repeats the access, and every write is
-idempotent. A request that is high when the reset is released is served once,
-as a new request.
+When ``cfg_rst_n`` is asserted on its own, ``reg_ack`` falls at once and
+``reg_port`` is cleared. The ``clk`` half of the bridge sees the reset within
+two ``clk`` cycles. It finishes an access that it has already started, drops
+its acknowledge and takes no new request until the reset has ended and it has
+seen the request low. Queries, appends, result words and every ``clk``
+register carry on untouched. A write cut short by the reset takes effect if
+the ``clk`` half had already taken it up and not otherwise, and a read has no
+side effect. The user cannot tell which, so it repeats the access, and every
+write is idempotent. After the release the ``cfg_clk`` half waits to see
+``reg_req`` low before it takes a request (interface document, section
+Register port).
 
 Both resets together clear everything except the SRAM contents. They can be
 released in either order.
@@ -583,51 +732,45 @@ released in either order.
 Minimum reset lengths
 ---------------------
 
-A reset must last until every flop it clears has seen it, every clock gate
+A reset must last until every flop it clears has taken it, every clock gate
 has opened for it, and the other domain's half of the register bridge has
 seen it and answered. These paths run side by side from the assertion, and
 the longest sets the minimum. A ``cfg_clk`` cycle spans 4.25 ``clk`` cycles.
 
-.. list-table:: ``rst_n``, in ``clk`` cycles
+.. list-table:: ``rst_n``, in ``clk`` edges after the assertion
    :header-rows: 1
    :widths: 75 25
 
    * - Path
-     - Cycles
-   * - ``reset_sync`` output (asynchronous), distribution flop
-     - 1
-   * - Spine flop (``rst_in``), partition port flop, partition distribution flop
-     - 3
-   * - Clock gate latch opens, gated flops see two edges
-     - 3
-   * - All ``clk`` flops in reset
-     - 7
-   * - Bridge round trip: ``rst_n`` through the ``cfg_clk`` synchronizer and distribution flop with one cycle of phase (4 ``cfg_clk`` cycles), then the cleared ``cfg_clk`` half back through the ``clk`` synchronizer (3)
-     - 17 + 3 = 20
-   * - Longest path
-     - 20
-
-.. list-table:: ``cfg_rst_n``, in ``cfg_clk`` cycles
-   :header-rows: 1
-   :widths: 75 25
-
-   * - Path
-     - Cycles
-   * - ``reset_sync`` output, distribution flop, ``reg_port`` flops
+     - Edges
+   * - The top's distribution flop takes the reset, and the top's flops at the next edge
      - 2
-   * - Clock gate latch opens, gated flops see two edges
+   * - Spine flop (``rst_in``), then the partition's port flop, which is the partition's reset
      - 3
-   * - All ``cfg_clk`` flops in reset
+   * - Partition flops, the gated ones through gates forced open by the same flop, and a second gated edge
      - 5
-   * - Bridge round trip: ``cfg_rst_n`` through the ``clk`` synchronizer and distribution flop with phase (4 ``clk`` cycles, 1 ``cfg_clk`` cycle), then the cleared ``clk`` half back through the ``cfg_clk`` synchronizer with phase (4)
-     - 1 + 4 = 5
+   * - The ``cfg_clk`` half sees the reset at the first ``cfg_clk`` edge (the second within the setup window) and answers an open request with the abort value at the next one, up to 3 ``cfg_clk`` cycles
+     - 13
+   * - Longest path
+     - 13
+
+.. list-table:: ``cfg_rst_n``, in ``cfg_clk`` edges after the assertion
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Path
+     - Edges
+   * - Distribution flop, then the ``reg_port`` flops (the ``cfg_clk`` domain has no clock gates)
+     - 2
+   * - The ``clk`` half sees the reset (2 ``clk`` cycles), finishes a partition register access that it has started (8) and drops its acknowledge (1), about 3 ``cfg_clk`` cycles, and the acknowledge's fall crosses back through ``u_ack_sync`` (2)
+     - 5
    * - Longest path
      - 5
 
-We set the minimum for ``rst_n`` at 64 ``clk`` cycles and for ``cfg_rst_n`` at
-16 ``cfg_clk`` cycles, about three times the longest path, so that a later
-pipeline stage on any of these paths needs no change here. The testbench runs
-each reset at exactly its minimum length.
+We set the minimum for ``rst_n`` at 64 ``clk`` cycles, about five times the
+longest path, and for ``cfg_rst_n`` at 16 ``cfg_clk`` cycles, about three
+times, so that a later pipeline stage on any of these paths needs no change
+here. The testbench runs each reset at exactly its minimum length.
 
 Floorplan
 =========
@@ -638,34 +781,39 @@ Partition
 The partition is a square of side *S*, fixed at RTL freeze for 50%
 utilization. Utilization is the standard-cell area, tap cells included and
 fill and decap excluded, over the core area outside the four SRAMs. Each SRAM
-is 16.72 x 84 um (1,404.5 um²), so with the core filling the outline (the
-partition has no power ring, and only row and track alignment is lost at the
-edge)
+is 16.72 x 84 um (1,404.5 um²). The partition has no power ring, and the core
+is inset by 1.08 um on each side for row and track alignment, so
 
-   *S* = sqrt(*A* / 0.5 + 4 x 1,404.5 um²) = sqrt(2 *A* + 5,618 um²)
+   core side = sqrt(*A* / 0.5 + 4 x 1,404.5 um²) = sqrt(2 *A* + 5,618 um²)
 
-where *A* is the standard-cell area. The final drop adds about 8% of cells in
-the same outline, which gives 1.08 x 50% = 54%.
+   *S* = core side + 2 x 1.08 um, rounded up to the 0.27 um row height
 
-We estimate *A* from about 12,900 scan flops at 0.36 um² (4,700 um²), about
-20,000 other cells at about 0.11 um² on average (2,200 um²) and taps
-(90 um²), which gives *A* = 6,990 um² and *S* = 140 um.
+where *A* is the synthesized standard-cell area plus the extra area of the
+scan flops that replace its flops and the taps that the rows will need. The
+final drop adds about 8% of cells in the same outline, which gives
+1.08 x 50% = 54%.
 
 .. The sentence below takes the first synthesis's area and the side it gives.
 
-The first synthesis gives a standard-cell area of 6,990 um² a partition, so
-*S* = 140 um. Until that synthesis is recorded both figures are the estimate
-above.
+The first partition synthesis and placement, run record 001, gives 48,382
+cells and 15,041 registers a partition and a standard-cell area of
+7,858 um². With 1,097 um² more for the scan flops and 187 um² of taps as the
+floorplan estimates them, *A* = 9,142 um², the core side is 154.6 um, and
+*S* = 156.87 um on the row grid (core 154.71 um). The floorplan then measures
+49.4%, because the rows need only 102 um² of taps, and placement measures
+51.9% (9,503 um² in 56,550 cells, taps included), because repair adds about
+450 um².
 
 The four SRAMs, whose pins are on one long edge in M4, sit flush with the
 core edge away from the partition's pins, in two facing pairs with one of
-each pair mirrored, so that each pair's pins face a shared channel of about
-15 um. The pairs take 4 x 16.72 + 2 x 15 = 97 um of the width and 84 um of the
-height. The append accumulator and bound scorer lie between the pairs, the
-bound table and heap in the middle, and the key buffer, exact lanes and port
-flops in the band of about 56 um along the pin edge. That band (about
-7,800 um²) holds the key buffer, the key input, the other port flops and the
-lanes, about 2,400 um² of cells, so it is about 30% full.
+each pair mirrored, so that each pair's pins face a shared channel of
+15.12 um. Each pair takes 16.72 + 15.12 + 16.72 = 48.6 um of the width and
+84 um of the height and stands in one of the two corners, which leaves about
+57 um between the pairs. The append accumulator and bound scorer lie between
+the pairs, the bound table and heap in the middle, and the key buffer, exact
+lanes and port flops in the band of about 70 um along the pin edge. That band
+(about 10,800 um²) holds the key buffer, the key input, the other port flops
+and the lanes, about 2,400 um² of cells (estimate), so it is about 22% full.
 
 All signal pins are on the spine-facing edge, with bit *i* of every bus at the
 same offset in every partition. The partition routes on M1 to M6, with rails on
@@ -706,9 +854,12 @@ M1 and M2, straps on M5 and M6, and its supply pins on M6.
      - 1,372 inputs and 102 outputs
      - 1,474
 
-On a 140 um edge, M5 at every second track (96 nm) gives about 1,450 pin
-slots, so the pins go on M5 with M3 (every second track, 72 nm, about 1,940
-slots) taking the rest and the ends of the edge.
+The 156.87 um edge has room for about 1,630 pins on M5 at every second track
+(96 nm), which is too few for all of them. The key stream, threshold, fetch
+and drain pins (1,109) therefore go on M5 at every second track, about 106 um
+centred on ``clk`` in the middle of the edge, and the command, register,
+reset, index and test pins (365) on M3 at every fourth track (144 nm), about
+52 um, also centred.
 
 Top
 ---
@@ -724,19 +875,22 @@ spine is what remains after two rows and the two 10 um edges:
    *W* = 4 *S* + 50 um, *H* = 2 *W* / 3, spine height = *H* - 2 *S* - 20 um
    = (2 *S* + 40 um) / 3
 
-With *S* = 140 um that is a 610 x 406.7 um die and a spine of 106.7 um.
+With *S* = 156.87 um that is a 677.5 x 451.7 um die and a spine of 117.9 um.
+The floorplan rounds the columns and the die up to the grid that the
+partitions' pins and sites share.
 
-The spine is sized by the outline rule, not by its cells. The top's roughly
-15,000 cells take about 2,500 um², under 5% of the spine's 63,000 um². What
-fills the spine is wiring. Its horizontal layers offer about 3,900 tracks
-across its height (M4 at 48 nm and M6 at 64 nm), against about 1,350 wires
-that run its whole length (the 1,024-bit key bus, the 277-bit command bus, the
-threshold and control). Above each column of two partitions, 140 um of
-vertical tracks on M3, M5 and M7 (about 9,000) take the 2,948 drops to the two
-partitions' pins.
+The spine is sized by the outline rule, not by its cells. The top's own
+logic, about 5,600 flops and 15,000 cells, takes about 3,000 um² (estimate),
+under 4% of the spine's 79,900 um². What fills the spine is wiring. Its
+horizontal layers offer about 4,300 tracks across its height (M4 at 48 nm and
+M6 at 64 nm), against about 1,350 wires that run its whole length (the
+1,024-bit key bus, the 277-bit command bus, the threshold and control). Above
+each column of two partitions, 156.87 um of vertical tracks on M3, M5 and M7
+(about 10,000) take the 2,948 drops to the two partitions' pins.
 
 The 1,024-bit stream and the fetch requests rise from the south pins to the
-spine on M7 over the bottom row (1,043 wires need about 67 um of M7). The
+spine on M7 over the bottom row (1,043 wires at every second M7 track take
+about 134 um of the edge). The
 register port and scan come from the north on M7 over the top row. The
 projection pins (279) sit on the spine's west end and the result pins (35) on
 its east end. The top routes signals on M1 to M7, and its power grid is a mesh
@@ -796,7 +950,7 @@ hold, their insertion delay is paid back with hold buffers at the fast corner.
 These cell delays are estimates until the port-budget check after clock trees
 reports the real figures.
 
-The 1,024-bit stream has 611 ps to cross 150 um from the south pins to its
+The 1,024-bit stream has 611 ps to cross about 170 um from the south pins to its
 capture flops in the spine, and the register port has 2.7 ns for the same
 distance from the north.
 
@@ -808,26 +962,27 @@ to each partition's insertion delay. A wire from a spine flop to a partition
 flop therefore gets the full cycle less the launching flop's clock-to-output
 and the capturing flop's setup, about 1,176 - 35 - 60 - 25 = 1,056 ps at the
 slow corner. The longest such wire is a ``key_data`` bit from the spine's
-centre to an end partition, about 300 um along the spine and 50 um across it,
+centre to an end partition, about 250 um along the spine and 60 um across it,
 which needs an estimated 300 ps when buffered.
 
 The partition is timed on its own with an input delay and an output delay of
-700 ps on every signal port in ``func``, relative to its ``clk`` pin, and
-5 ns in ``shift``. That gives the top 700 ps for its flop and wire, about twice
-the 360 ps of the longest path, and leaves the partition 441 ps for its own
-insertion delay, clock-to-output and the short wire to the pin.
+40% of the period on every signal port, 470 ps in ``func`` and 4 ns in
+``shift``, against the mean clock arrival at its flops. That gives the top
+470 ps for its flop and wire, more than the 360 ps of the longest path, and
+leaves the partition 1,176 - 470 - 35 = 671 ps for its own insertion delay,
+clock-to-output and the short wire to the pin.
 
 Threshold latency
 -----------------
 
 A root change reaches every prune comparator in four cycles, as shown under
-Global threshold, against the six cycles allowed, and the testbench asserts
-the six-cycle limit.
+Global threshold, against the six cycles allowed. The assertion in
+``threshold_net`` checks the four-cycle path in every simulation.
 
 Cells and flops
 ---------------
 
-.. list-table:: Flops of a partition (estimate)
+.. list-table:: Flops of a partition
    :header-rows: 1
    :widths: 60 40
 
@@ -837,25 +992,61 @@ Cells and flops
      - 4,096
    * - Bound table (256 x 17)
      - 4,352
+   * - Selector pipeline
+     - about 370
    * - Key input register
      - 1,024
-   * - SRAM read word
-     - 512
-   * - Accumulator (64 bytes, valid bit, local index)
-     - 521
+   * - Command input register, four-entry command queue and command register (6 x 277)
+     - about 1,670
+   * - Bound scorer, with the 512-bit SRAM word
+     - about 850
+   * - Accumulator and scan
+     - about 550
    * - Heap (32 x 28)
      - 896
-   * - Port flops, lanes, control
-     - about 1,500
-   * - Total
-     - about 12,900
+   * - Exact scorer lanes and pipeline
+     - about 770
+   * - Fetch and slot state, partition registers, control, other port flops
+     - about 500
+   * - Total counted from the RTL
+     - about 15,070
+   * - Synthesis, run record 001
+     - 15,041
 
-The estimates are 26,000 cells a partition and 15,000 in the top's own logic,
-223,000 in all, and the limits allow twice each. The bound table puts a
-partition nearer 32,000 cells at 16 lanes, and the first synthesis replaces
-these figures. The top holds about 3,400 flops. ``LANES`` is set after the
-first synthesis to the value between 8 and 16 that comes nearest 26,000 cells
-a partition while meeting the throughput target, and 16 is expected.
+The estimate made before the RTL, about 12,900 flops, left out the command
+queue and command register and the scorers' pipelines.
+
+.. list-table:: Flops of the top's own logic (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Store
+     - Flops
+   * - Key stream beat capture and broadcast registers (2 x 1,024)
+     - 2,048
+   * - Key stream request capture and queues, steering queue, request port
+     - about 710
+   * - Result merge drain capture, eight four-entry drain queues, result port
+     - about 1,290
+   * - Projection intake head, skid and spine command registers (3 x about 300), credits
+     - about 960
+   * - Threshold network
+     - 162
+   * - Top registers, register bridge and port, reset flops
+     - about 440
+   * - Total
+     - about 5,600
+
+The estimate made before the RTL gave the top about 3,400 flops. The two
+1,024-bit beat stages, the drain queues and the intake's head, skid and spine
+registers put it at about 5,600, counted from the RTL, until a synthesis of
+the top is recorded.
+
+The estimates were 26,000 cells a partition and 15,000 in the top's own
+logic, 223,000 in all, and the limits allow twice each. The first partition
+synthesis (run record 001) gives 48,382 cells, 1.86 times the estimate and
+under the limit of 52,000. ``LANES`` stays at 16 all the same, because with
+8 lanes the floor of 8,598 cycles misses the throughput target.
 
 Power and IR drop
 -----------------
@@ -863,7 +1054,7 @@ Power and IR drop
 The static IR-drop limit of 2% on each rail is shared between the levels,
 0.5% inside a partition and 1.5% in the top, because their drops add. Each
 SRAM is taken at 1.5 mW. The top is fed at supply bumps on M9, with VDD bumps
-on a 50 um pitch and VSS bumps on their own 50 um pitch, about 12 x 8 of each
+on a 50 um pitch and VSS bumps on their own 50 um pitch, about 13 x 9 of each
 over the die. The chip's bump map is not given, so this pitch is an assumption
 of the IR-drop check.
 

@@ -10,6 +10,7 @@ from tropicbird_model import (
     FlowTiming,
     IndexerModel,
     MAX_TOKENS,
+    RESEND_APPENDS,
     case_five_workload,
     decode_result_word,
     estimate_for_query,
@@ -128,7 +129,7 @@ def test_packed_sequences_keep_their_own_extremes():
     assert maxima_5 == low
 
 
-@pytest.mark.parametrize("lost", [0, 1, 7, 16])
+@pytest.mark.parametrize("lost", [0, 1, 7, 16, 50])
 def test_resend_after_reset_restores_sram_words(lost):
     generator = random.Random(lost)
     positions = list(range(64, 180)) + list(range(7 * 64, 7 * 64 + 12)) + list(range(180, 200))
@@ -138,12 +139,12 @@ def test_resend_after_reset_restores_sram_words(lost):
     for t in positions:
         reference.append(t, keys[t])
 
-    # the last appends never reach the SRAM, then the last 16 accepted are resent
+    # the last appends never reach the SRAM, then the last accepted ones are resent
     model = IndexerModel()
     for t in positions[:len(positions) - lost]:
         model.append(t, keys[t])
     model.reset_clk()
-    for t in positions[-16:]:
+    for t in positions[-RESEND_APPENDS:]:
         model.append(t, keys[t])
 
     for block in {t // BLOCK_TOKENS for t in positions}:

@@ -16,6 +16,10 @@ MAX_TOKENS = PARTITIONS * LOCAL_BLOCKS * BLOCK_TOKENS
 SCORE_SHIFT = 5
 NO_THRESHOLD = -32768
 
+# Appends that the projection unit sends again after a reset of clk alone.
+# At most 50 accepted appends can still be unwritten when the reset hits.
+RESEND_APPENDS = 64
+
 
 def to_signed8(value):
     value &= 0xFF
