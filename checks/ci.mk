@@ -1,0 +1,87 @@
+# Continuous integration: the steps that every landing must pass
+
+CI_DIR      ?= $(BUILD)/ci
+CI_JOBS     ?= 3
+CI_THREADS  ?= 2
+CI_FUNCTION ?= lock,design,bench,mutants
+CI_LEVELS   := idx_partition tropicbird_idx
+
+# The top is placed against the placed partition's views, so that CI needs
+# no routing
+CI_VIEW_STAGE ?= place
+
+# Longest first, so that the three jobs stay busy
+CI_STEPS := $(addprefix function-,$(CI_LEVELS)) \
+    $(addprefix place-,$(CI_LEVELS)) \
+    $(addprefix equiv-,$(CI_LEVELS)) equiv-fault-idx_partition \
+    $(addprefix early-,$(CI_LEVELS)) \
+    $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix floorplan-faults-,$(CI_LEVELS)) floorplan-settings-fault \
+    reset-x reset-x-short model
+
+# One step: $(1) name, $(2) command. The output goes to the step's log, and
+# a line with the verdict and time goes to the results.
+ci_step = @start=$$(date +%s); status=0; \
+    ( $(2) ) > $(CI_DIR)/$(1).log 2>&1 || status=$$?; \
+    seconds=$$(( $$(date +%s) - start )); \
+    if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+    printf '%-4s  %-32s %5d s\n' $$verdict $(1) $$seconds | tee -a $(CI_DIR)/results.txt; \
+    if [ $$status -ne 0 ]; then tail -n 25 $(CI_DIR)/$(1).log | sed 's/^/      /'; exit 1; fi
+
+# Steps after placement must not start the flow again, since several run at
+# once and the stage stamps are not safe to rewrite in parallel.
+ci_placed = $(MAKE) --no-print-directory $(foreach level,$(CI_LEVELS),-o $(BUILD)/$(level)/place.odb)
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) THREADS=$(CI_THREADS) VIEW_STAGE=$(CI_VIEW_STAGE) \
+	    $(addprefix ci-,$(CI_STEPS)) || true
+	@echo; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    line=$$(grep -E "^[A-Z]+  $$step " $(CI_DIR)/results.txt || printf 'FAIL  %-32s not run' $$step); \
+	    echo "$$line"; \
+	    case $$line in PASS*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# Function
+ci-model:
+	$(call ci_step,model,python3 -m pytest -q model)
+
+$(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
+	$(call ci_step,function-$*,signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out $(CI_DIR)/function_$*)
+
+# Flow through global placement
+ci-place-idx_partition:
+	$(call ci_step,place-idx_partition,$(MAKE) --no-print-directory idx_partition-place)
+
+ci-place-tropicbird_idx: ci-place-idx_partition
+	$(call ci_step,place-tropicbird_idx,$(MAKE) --no-print-directory tropicbird_idx-place)
+
+# Checks of the placed levels
+$(addprefix ci-equiv-,$(CI_LEVELS)): ci-equiv-%: ci-place-%
+	$(call ci_step,equiv-$*,$(ci_placed) equiv-$*)
+
+ci-equiv-fault-idx_partition: ci-place-idx_partition
+	$(call ci_step,equiv-fault-idx_partition,$(ci_placed) equiv-fault-idx_partition)
+
+$(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-place-%
+	$(call ci_step,early-$*,$(ci_placed) $*-early)
+
+$(addprefix ci-floorplan-,$(CI_LEVELS)): ci-floorplan-%: ci-place-%
+	$(call ci_step,floorplan-$*,$(ci_placed) check-floorplan-$*)
+
+$(addprefix ci-floorplan-faults-,$(CI_LEVELS)): ci-floorplan-faults-%: ci-place-%
+	$(call ci_step,floorplan-faults-$*,$(ci_placed) check-floorplan-faults-$*)
+
+ci-floorplan-settings-fault: ci-place-idx_partition
+	$(call ci_step,floorplan-settings-fault,$(ci_placed) check-floorplan-settings-fault)
+
+# Four-state reset simulation
+ci-reset-x:
+	$(call ci_step,reset-x,$(MAKE) --no-print-directory check-reset-x)
+
+ci-reset-x-short:
+	$(call ci_step,reset-x-short,$(MAKE) --no-print-directory check-reset-x-short)
