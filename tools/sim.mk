@@ -7,3 +7,9 @@ SIM_TIMEOUT ?= 600
 # Four-state run of one bench: $(1) bench module, $(2) sources and plusargs, $(3) log.
 # Sources without a time unit take the benches' 1 ps.
 simulate = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) --seed $(SIM_SEED) --timescale 1ps/1ps $(2) > $(3) 2>&1
+
+# Gate-level run of a routed netlist, on at most SIM_THREADS threads:
+# $(1) bench module, $(2) sources and plusargs, $(3) log
+SIM_THREADS ?= 4
+simulate_netlist = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --top $(1) --seed $(SIM_SEED) \
+    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ps/1ps $(2) > $(3) 2>&1
