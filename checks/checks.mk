@@ -91,3 +91,163 @@ check-reset-x-short:
 	        $(call simulate,$$bench,$(RESET_X_SOURCES) checks/$$bench.sv $(shell grep -v '^#' tests/cases/reset_short.args),$(CHECKS_DIR)/$${bench}_short.log),\
 	        'is unknown'); \
 	done
+
+# Four-state runs of the testbench
+# Sign-off runs the testbench in two states without the RTL's assertions, so
+# every run is repeated here in four states with the assertions evaluated.
+BENCH_SOURCES := $(RESET_X_SOURCES) $(shell jq -r '.bench.files[]' design.json)
+BENCH_RUNS    := $(shell jq -r '.bench.plusargs[] | gsub(" "; ",")' design.json)
+BENCH_PERIOD  := $(shell jq -r '.clocks[0].period_ns' design.json)
+
+.PHONY: check-bench-4state
+
+check-bench-4state:
+	@mkdir -p $(CHECKS_DIR)/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    arguments=$$(echo $$run | tr ',' ' '); \
+	    log=$(CHECKS_DIR)/bench/$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	    status=0; \
+	    $(call simulate,tropicbird_idx_tb,$(BENCH_SOURCES) $$arguments +period_ns=$(BENCH_PERIOD),$$log) || status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	        echo "pass  $$run"; \
+	    else \
+	        echo "FAIL  $$run (status $$status)"; tail -n 5 $$log; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# Scan shift through every chain of the routed netlists
+# Each chain shifts a pseudo-random stream longer than itself, with scan_en
+# and test_mode held high, from flops that start unknown. The expected
+# lengths are those of the flow's scan report. The top runs with the
+# partition's netlist in every instance, so chains 0 to 31 are the partitions'
+# own chains reached through the top's scan pins.
+SCAN_STAGE  ?= final
+SCAN_MODELS := $(CHECKS_DIR)/cell_models.v
+SCAN_BENCH_idx_partition  := partition_scan_shift_tb
+SCAN_BENCH_tropicbird_idx := top_scan_shift_tb
+SCAN_FAULTS_idx_partition  := 'FAIL  chain 0 ' 'FAIL  chain 1 ' 'FAIL  chain 2 ' 'pass  chain 3 '
+SCAN_FAULTS_tropicbird_idx := 'FAIL  chain 4 ' 'FAIL  chain 5 ' 'FAIL  chain 36 ' 'pass  chain 35 '
+
+.PHONY: $(addprefix check-scan-shift-,$(CHECK_LEVELS)) $(addprefix check-scan-shift-faults-,$(CHECK_LEVELS))
+
+$(SCAN_MODELS): checks/cell_models.tcl
+	@mkdir -p $(@D)
+	@tclsh checks/cell_models.tcl $@.new $(call cell_libs,SS) $(CELL_LEFS) > $(CHECKS_DIR)/cell_models.log 2>&1 \
+	    || { cat $(CHECKS_DIR)/cell_models.log; exit 1; }
+	@mv $@.new $@
+
+# $(1) level, $(2) its netlist
+scan_sources = $(SCAN_MODELS) rtl/fakeram_256x128_model.sv \
+    $(if $(filter tropicbird_idx,$(1)),$(BUILD)/idx_partition/$(SCAN_STAGE).v) $(2) \
+    checks/scan_shift_checker.sv checks/$(SCAN_BENCH_$(1)).sv
+scan_reports = $(BUILD)/$(1)/reports/scan_chains.txt \
+    $(if $(filter tropicbird_idx,$(1)),$(BUILD)/idx_partition/reports/scan_chains.txt $(BUILD)/idx_partition/$(SCAN_STAGE).v)
+
+# Plusargs of a run, written to $(3)
+scan_lengths_idx_partition = awk '/^chain / {printf "+length%d=%d\n", $$2, $$5}' $(BUILD)/idx_partition/reports/scan_chains.txt
+scan_lengths_tropicbird_idx = awk -v parts=$$(grep -c -E '^ *idx_partition ' $(2)) \
+        '/^chain / {size[$$2] = $$5; count++} END {for (p = 0; p < parts; p++) for (c = 0; c < count; c++) printf "+length%d=%d\n", count * p + c, size[c]}' \
+        $(BUILD)/idx_partition/reports/scan_chains.txt; \
+    awk '/^chain / {printf "+length%d=%d\n", $$2, $$5}' $(BUILD)/tropicbird_idx/reports/scan_chains.txt
+scan_arguments = for file in $(2) $(call scan_reports,$(1)); do \
+        test -f $$file || { echo "FAIL  the check could not run: $$file is missing"; exit 1; }; \
+    done; \
+    { $(call scan_lengths_$(1),$(1),$(2)); echo "+own_flops=$$(grep -c -E '^ *SDFH' $(2))"; echo "+seed=$(SIM_SEED)"; } > $(3)
+
+$(addprefix check-scan-shift-,$(CHECK_LEVELS)): check-scan-shift-%: $(SCAN_MODELS)
+	@$(call scan_arguments,$*,$(BUILD)/$*/$(SCAN_STAGE).v,$(CHECKS_DIR)/scan_shift_$*.args)
+	@status=0; \
+	$(call simulate_netlist,$(SCAN_BENCH_$*),$(call scan_sources,$*,$(BUILD)/$*/$(SCAN_STAGE).v) $$(cat $(CHECKS_DIR)/scan_shift_$*.args),$(CHECKS_DIR)/scan_shift_$*.log) \
+	    || status=$$?; \
+	grep -E '^(pass|FAIL)  |^scan shift:' $(CHECKS_DIR)/scan_shift_$*.log || true; \
+	if [ $$status -eq 0 ] && grep -q '^scan shift: every chain shifts in order' $(CHECKS_DIR)/scan_shift_$*.log; then exit 0; fi; \
+	if ! grep -q '^scan shift:' $(CHECKS_DIR)/scan_shift_$*.log; then \
+	    echo "FAIL  the simulation ended with status $$status and no verdict"; tail -n 5 $(CHECKS_DIR)/scan_shift_$*.log; \
+	fi; \
+	exit 1
+
+# Faults written by tests/cases/scan_shift_faults.tcl into a copy of the netlist
+$(addprefix check-scan-shift-faults-,$(CHECK_LEVELS)): check-scan-shift-faults-%: $(SCAN_MODELS)
+	@test -f $(BUILD)/$*/$(SCAN_STAGE).v || { echo "FAIL  the check could not run: $(BUILD)/$*/$(SCAN_STAGE).v is missing"; exit 1; }
+	@tclsh tests/cases/scan_shift_faults.tcl $* $(BUILD)/$*/$(SCAN_STAGE).v $(CHECKS_DIR)/scan_faults_$*.v
+	@$(call scan_arguments,$*,$(CHECKS_DIR)/scan_faults_$*.v,$(CHECKS_DIR)/scan_faults_$*.args)
+	@$(call expect_failure,$(CHECKS_DIR)/scan_faults_$*.log,\
+	    $(call simulate_netlist,$(SCAN_BENCH_$*),$(call scan_sources,$*,$(CHECKS_DIR)/scan_faults_$*.v) $$(cat $(CHECKS_DIR)/scan_faults_$*.args),$(CHECKS_DIR)/scan_faults_$*.log),\
+	    $(SCAN_FAULTS_$*))
+
+# Flat timing across the hierarchy
+# One session for each mode and corner reads the top's and the partition's
+# routed netlists and parasitics, a copy of the partition's for each instance.
+FLAT_STAGE   ?= final
+FLAT_MODES   ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_THREADS ?= 4
+FLAT_TOOL    ?= $(PNR_TOOL)
+FLAT_DIR     := $(CHECKS_DIR)/flat
+FLAT_SPEF_idx_partition  ?= $(BUILD)/idx_partition/$(FLAT_STAGE).spef
+FLAT_SPEF_tropicbird_idx ?= $(BUILD)/tropicbird_idx/$(FLAT_STAGE).spef
+
+.PHONY: check-flat-timing check-flat-timing-faults
+
+# Fill, decap and tap cells have no Liberty view. The netlists are read
+# without them, so that the link refuses any other cell that lacks one.
+flat_netlists = for level in idx_partition tropicbird_idx; do \
+        test -f $(BUILD)/$$level/$(FLAT_STAGE).v || { echo "FAIL  the check could not run: $(BUILD)/$$level/$(FLAT_STAGE).v is missing"; exit 1; }; \
+        grep -v -E '^ *(FILLER|DECAP|TAPCELL)\w* +\S+ +\(\);$$' $(BUILD)/$$level/$(FLAT_STAGE).v > $(FLAT_DIR)/$$level.v; \
+    done
+
+# One session: $(1) mode, $(2) corner, $(3) log, $(4) settings of a fault case
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(LIBS_$(2))" \
+    FLAT_TOP_NETLIST=$(FLAT_DIR)/tropicbird_idx.v FLAT_PART_NETLIST=$(FLAT_DIR)/idx_partition.v \
+    FLAT_TOP_SPEF=$(FLAT_SPEF_tropicbird_idx) FLAT_PART_SPEF=$(FLAT_SPEF_idx_partition) \
+    FLAT_TOP_SDC=constraints/tropicbird_idx.sdc FLAT_PART_SDC=constraints/idx_partition.sdc \
+    FLAT_REPORTS=$(FLAT_DIR)/$(1)_$(2) $(4) \
+    $(FLAT_TOOL) -exit -no_init -no_splash -threads $(FLAT_THREADS) checks/flat_timing.tcl > $(3) 2>&1
+
+flat_result = status=0; $(call flat_session,$(1),$(2),$(FLAT_DIR)/$(1)_$(2).log) || status=$$?; \
+    grep -E '^(pass  |FAIL  |      |flat timing )' $(FLAT_DIR)/$(1)_$(2).log || true; \
+    if ! grep -q '^flat timing $(1) $(2): met' $(FLAT_DIR)/$(1)_$(2).log; then \
+        failed=$$((failed + 1)); \
+        grep -q '^flat timing ' $(FLAT_DIR)/$(1)_$(2).log || { echo "FAIL  the session ended with status $$status"; tail -n 5 $(FLAT_DIR)/$(1)_$(2).log; }; \
+    fi;
+
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@$(flat_netlists)
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_result,$(mode),$(corner)))) \
+	if [ $$failed -ne 0 ]; then echo "flat timing: FAIL in $$failed of $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) mode and corner sessions"; exit 1; fi; \
+	echo "flat timing: met in modes $(FLAT_MODES) at corners $(FLAT_CORNERS)"
+
+# Two faults at func SS: a setup uncertainty 100 ps over the constraints'
+# own, and the partition's parasitics without the second half of its nets
+FLAT_FAULT_UNCERTAINTY := 135
+
+check-flat-timing-faults:
+	@mkdir -p $(FLAT_DIR)
+	@$(flat_netlists)
+	@echo "setup uncertainty of $(FLAT_FAULT_UNCERTAINTY) ps:"
+	@$(call expect_failure,$(FLAT_DIR)/fault_uncertainty.log,\
+	    $(call flat_session,func,SS,$(FLAT_DIR)/fault_uncertainty.log,FLAT_SETUP_UNCERTAINTY=$(FLAT_FAULT_UNCERTAINTY)),'FAIL  setup ')
+	@echo "half of the partition's parasitics:"
+	@tclsh tests/cases/spef_first_half.tcl $(FLAT_SPEF_idx_partition) $(FLAT_DIR)/half.spef
+	@$(call expect_failure,$(FLAT_DIR)/fault_parasitics.log,\
+	    $(call flat_session,func,SS,$(FLAT_DIR)/fault_parasitics.log,FLAT_PART_SPEF=$(FLAT_DIR)/half.spef),'FAIL  parasitics ')
+
+# Threshold-voltage mix of each level's routed netlist, against the
+# specification's limit on SLVT cells
+VT_STAGE      ?= final
+VT_SLVT_LIMIT ?= 32
+
+.PHONY: $(addprefix check-vt-share-,$(CHECK_LEVELS)) check-vt-share-fault
+
+$(addprefix check-vt-share-,$(CHECK_LEVELS)): check-vt-share-%:
+	@tclsh checks/vt_share.tcl $(BUILD)/$*/$(VT_STAGE).v $(VT_SLVT_LIMIT)
+
+check-vt-share-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@tclsh tests/cases/vt_share_fault.tcl $(CHECKS_DIR)/vt_share_fault.v
+	@$(call expect_failure,$(CHECKS_DIR)/vt_share_fault.log,\
+	    tclsh checks/vt_share.tcl $(CHECKS_DIR)/vt_share_fault.v $(VT_SLVT_LIMIT),'FAIL  SLVT share' 'FAIL  RVT and SRAM cells')

@@ -16,7 +16,7 @@ CI_STEPS := $(addprefix function-,$(CI_LEVELS)) \
     $(addprefix equiv-,$(CI_LEVELS)) equiv-fault-idx_partition \
     $(addprefix early-,$(CI_LEVELS)) \
     $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix floorplan-faults-,$(CI_LEVELS)) floorplan-settings-fault \
-    reset-x reset-x-short model
+    reset-x reset-x-short bench-4state model
 
 # One step: $(1) name, $(2) command. The output goes to the step's log, and
 # a line with the verdict and time goes to the results.
@@ -47,6 +47,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Function
+ci-bench-4state:
+	$(call ci_step,bench-4state,$(MAKE) --no-print-directory check-bench-4state)
+
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q model)
 
