@@ -410,7 +410,7 @@ module idx_partition #(
       root_score <= 16'd0;
     end else if (root_update) begin
       root_valid <= heap_root_valid;
-      root_score <= heap_root_score;
+      root_score <= heap_root_valid ? heap_root_score : 16'd0;
     end
   end
 
