@@ -1,9 +1,11 @@
 # Tropicbird-IDX: synthesis and layout of the partition and the top
 #
-#   make                     every level through placement
-#   make idx_partition-place one level up to one stage
-#   make views               the partition's LEF and Liberty for the top
-#   make idx_partition-early sign-off's early checks on the placed DEF
+#   make                       every level through placement
+#   make idx_partition-place   one level up to one stage
+#   make idx_partition-gds     one level to its GDS and picture
+#   make views                 the partition's LEF and Liberty for the top
+#   make idx_partition-early   sign-off's early checks on the placed DEF
+#   make idx_partition-signoff sign-off of the finished level
 #
 # Each stage saves a database under build/LEVEL. A stage runs again only when
 # the content of its inputs changes (scripts, settings, RTL, the stage before
@@ -27,6 +29,10 @@ CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SRAM_LEF     := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB     := $(LIB_DIR)/fakeram_256x128.lib
+KIT_GDS      := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE   ?= python3
 
 # LVT first: it sets the units and gives the flops and clock buffers
 cell_libs = $(foreach vt,LVT SLVT,\
@@ -56,8 +62,15 @@ tropicbird_idx_MACRO_FILES := $(tropicbird_idx_MACRO_LEFS) $(foreach corner,SS T
 idx_partition_BLACKBOXES  :=
 tropicbird_idx_BLACKBOXES := idx_partition
 
+# Macro layouts merged into each level's GDS; the SRAM has none and stays an
+# empty cell
+idx_partition_MACRO_GDS   :=
+tropicbird_idx_MACRO_GDS  := $(BUILD)/idx_partition/final.gds
+idx_partition_ABSTRACT    := fakeram_256x128
+tropicbird_idx_ABSTRACT   := fakeram_256x128
+
 LEVELS := idx_partition tropicbird_idx
-STAGES := synth floorplan pdn scan_swap place
+STAGES := synth floorplan pdn scan_swap place cts route finish gds
 
 .PHONY: all views clean FORCE
 all: $(foreach level,$(LEVELS),$(level)-place)
@@ -93,15 +106,17 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
 $(1)-synth: $(BUILD)/$(1)/synth.v
 endef
 
-# Layout stages: $(1) level, $(2) stage, $(3) stage before
+# Layout stages: $(1) level, $(2) stage, $(3) stage before, $(4) database
+# of the stage when it is not named after it
+stage_db = $(BUILD)/$(1)/$(if $(2),$(2),$(3)).odb
 define layout_rules
 $(call stamp_rule,$(1),$(2),flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) constraints/$(1).sdc $($(1)_MACRO_FILES) $(BUILD)/$(1)/stamps/$(3),$(THREADS))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2) | $(BUILD)/$(1)/$(if $(filter synth,$(3)),synth.v,$(3).odb)
+$(call stage_db,$(1),$(4),$(2)): $(BUILD)/$(1)/stamps/$(2) | $(BUILD)/$(1)/$(if $(filter synth,$(3)),synth.v,$(3).odb)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	$(call stage_env,$(1)) $$(call place_and_route,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
 
-$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+$(1)-$(2): $(call stage_db,$(1),$(4),$(2))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
@@ -109,10 +124,25 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),floorplan,synth)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),pdn,floorplan)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),scan_swap,pdn)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,scan_swap)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),cts,place)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),route,cts)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),finish,route,final)))
+
+# GDS: the routed DEF with the kit's cells and the macros' layouts
+define gds_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $($(1)_MACRO_GDS)
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(1)/final.def --top $(1) --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS) --gds $(KIT_GDS) $($(1)_MACRO_GDS) \
+	    --abstract $($(1)_ABSTRACT) --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1
+
+$(1)-gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # Abstract views of the partition for the top, one corner a session
-VIEW_STAGE ?= place
-$(eval $(call stamp_rule,idx_partition,views,flow/views.tcl flow/idx_partition.tcl $(FLOW_COMMON) constraints/idx_partition.sdc $(BUILD)/idx_partition/stamps/$(VIEW_STAGE),$(VIEW_STAGE)))
+VIEW_STAGE ?= final
+VIEW_STAMP := $(if $(filter final,$(VIEW_STAGE)),finish,$(VIEW_STAGE))
+$(eval $(call stamp_rule,idx_partition,views,flow/views.tcl flow/idx_partition.tcl $(FLOW_COMMON) constraints/idx_partition.sdc $(BUILD)/idx_partition/stamps/$(VIEW_STAMP),$(VIEW_STAGE)))
 
 $(PART_VIEWS)/idx_partition_%.lib: $(BUILD)/idx_partition/stamps/views | $(BUILD)/idx_partition/$(VIEW_STAGE).odb
 	@mkdir -p $(@D)
@@ -125,16 +155,24 @@ views: $(PART_VIEWS)/idx_partition.lef $(foreach corner,ss tt ff,$(PART_VIEWS)/i
 
 # Pictures, drawn by OpenROAD from the DEF
 VIEWER ?= openroad
-$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl
-	$(call stage_env,$*) IMAGE_STAGE=place QT_QPA_PLATFORM=offscreen \
-	$(VIEWER) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$*/logs/place_image.log 2>&1
+$(BUILD)/%.png: $(BUILD)/%.odb flow/image.tcl
+	$(call stage_env,$(*D)) IMAGE_STAGE=$(*F) QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$(*D)/logs/$(*F)_image.log 2>&1
 
 $(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/place.png))
 
-.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) early,$(level)-$(stage)))
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) early signoff,$(level)-$(stage)))
 
 # Sign-off's checks of constraints and taps on the placed layout
-$(foreach level,$(LEVELS),$(eval $(level)-early: $(level)-place ; signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place.def))
+$(foreach level,$(LEVELS),$(eval $(level)-early: $(level)-place ; signoff run signoff/$(level).toml -j $(THREADS) --early $(BUILD)/$(level)/place.def))
+
+# Sign-off of a finished level; the top's needs the partition's to have passed
+$(foreach level,$(LEVELS),$(eval $(level)-signoff: $(level)-gds ; signoff run signoff/$(level).toml > $(BUILD)/$(level)/logs/signoff.log 2>&1))
+
+# Equivalence, the project's own checks and CI
+include tools/equiv.mk
+include checks/checks.mk
+include checks/ci.mk
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

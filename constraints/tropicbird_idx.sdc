@@ -37,6 +37,13 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
 # Asynchronous assertion has no hold requirement; the bounds above remain
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+# The clk synchronizer's release reaches proj_ready, mem_req_valid,
+# mem_key_ready and res_valid through their reset gates but never changes
+# them. Each gate's other input is a flop that the synchronous reset holds at
+# 0, and that reset is released by rst_q one clk edge after the synchronizer,
+# so no gate sees both inputs rise on one edge. Assertion comes from rst_n
+# through the synchronizer's clear and keeps the bound above.
+set_false_path -from [get_cells u_clk_reset.stage2_q*] -to [get_ports {proj_ready mem_req_valid mem_key_ready res_valid}]
 
 # Test mode
 if {$mode eq "func"} {
@@ -94,26 +101,31 @@ set test_cfg_in [get_ports {scan_in[36]}]
 set test_cfg_out [get_ports {scan_out[36]}]
 
 if {$shift} {
-    # Every port is read or driven by the tester at half the test period
+    # Every port is read or driven by the tester at half the test period. The
+    # projection ports count from the clk pin, as in func.
+    set at_pin [list -clock clk]
     foreach {ports clock} [list \
-        [concat $projection_in $fabric_in $attention_in $test_clk_in] $on_clk \
+        $projection_in $at_pin \
+        [concat $fabric_in $attention_in $test_clk_in] $on_clk \
         [concat $register_in $test_cfg_in] $on_cfg] {
         set_input_delay {*}$clock -max 5000 $ports
         set_input_delay {*}$clock -min 0 $ports
     }
     foreach {ports clock} [list \
-        [concat $projection_out $fabric_out $attention_out $test_clk_out] $on_clk \
+        $projection_out $at_pin \
+        [concat $fabric_out $attention_out $test_clk_out] $on_clk \
         [concat $register_out $test_cfg_out] $on_cfg] {
         set_output_delay {*}$clock -max 5000 $ports
         set_output_delay {*}$clock -min 0 $ports
     }
 } else {
     # Projection: the neighbour's data arrives 765 ps into the cycle and it
-    # uses proj_ready in the same cycle
-    set_input_delay {*}$on_clk -max 765 $projection_in
-    set_input_delay {*}$on_clk -min 0 $projection_in
-    set_output_delay {*}$on_clk -max 765 $projection_out
-    set_output_delay {*}$on_clk -min 0 $projection_out
+    # uses proj_ready in the same cycle. Both count from the clock edge at
+    # the clk pin, so the early branch's insertion delay is part of the budget.
+    set_input_delay -clock clk -max 765 $projection_in
+    set_input_delay -clock clk -min 0 $projection_in
+    set_output_delay -clock clk -max 765 $projection_out
+    set_output_delay -clock clk -min 0 $projection_out
 
     # Memory fabric
     set_input_delay {*}$on_clk -max 530 $fabric_in
@@ -142,4 +154,11 @@ if {$shift} {
     set_output_delay {*}$on_clk -min 0 $test_clk_out
     set_output_delay {*}$on_cfg -max 470 $test_cfg_out
     set_output_delay {*}$on_cfg -min 0 $test_cfg_out
+}
+
+if {$mode eq "flow"} {
+    # The flow leaves scan_en free so that the shift paths get hold repair.
+    # Its setup at the functional clock means nothing, because it is held at
+    # 0 in func and changes only at the test clock in shift.
+    set_false_path -setup -from [get_ports {scan_en scan_in*}]
 }

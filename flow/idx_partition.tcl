@@ -63,3 +63,33 @@ set clock_layers M4-M6
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICG*}
 set place_density 0.60
 set setup_margin 0
+set place_regions {}
+
+# Clock tree
+# The tree starts at clk in the middle of the north edge. The SRAMs' clock
+# pins leave the tree while it is built and join the register tree's nearest
+# leaf net after it, because the builder otherwise puts them on a branch of
+# their own that clocks them well before the flops.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew 30
+set clock_port clk
+set clock_late_pins {fakeram_256x128 clk}
+set clock_early_cells {}
+# Hold repair keeps 25 ps in hand, because sign-off's extraction read port
+# hold paths up to 12 ps worse than the flow's own
+set hold_margin 25
+set hold_buffer_percent 40
+set report_ports {}
+
+# Routing
+set route_adjustments {{M2-M6 0.25}}
+set antenna_diode {}
+set route_slack_limit 50
+set routed_repair 0
+
+# Finish
+# Each threshold voltage has its own fill, so that every row can be filled
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -15,14 +15,16 @@ foreach strap $straps {
     lassign $strap layer width spacing pitch offset
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-foreach layers $grid_connects {
-    add_pdn_connect -grid core -layers $layers
+foreach connect $grid_connects {
+    set options [lassign $connect lower upper]
+    add_pdn_connect -grid core -layers [list $lower $upper] {*}$options
 }
 
 # Macros
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells -halo [lrepeat 4 $macro_halo]
-foreach layers $macro_connects {
-    add_pdn_connect -grid macros -layers $layers
+foreach connect $macro_connects {
+    set options [lassign $connect lower upper]
+    add_pdn_connect -grid macros -layers [list $lower $upper] {*}$options
 }
 
 pdngen

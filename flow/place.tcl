@@ -9,6 +9,27 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Regions: each group of cells must stay inside its box
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $place_regions {
+    lassign $entry name box patterns
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "region $name: $members cells"
+}
+
 global_placement -timing_driven -density $place_density
 
 # Scan chains by location
@@ -55,6 +76,9 @@ dict for {clock chains} $scan_chains {
             set direction [expr {$column % 2 ? "-increasing" : "-decreasing"}]
             lappend order {*}[lsort -integer $direction -index 2 $cells]
         }
+        # A chain that would start in a placement region is walked the other
+        # way, so that scan_in meets a flop of the balanced clock tree.
+        if {[[lindex $order 0 0] getGroup] ne "NULL"} { set order [lreverse $order] }
 
         set shift_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         if {$shift_net eq "NULL"} {
@@ -72,18 +96,20 @@ dict for {clock chains} $scan_chains {
             }
         }
 
-        # The RTL ties scan_out low; its tie cell goes
+        # The RTL ties scan_out low: the tie and the buffers behind it go
+        # once they drive nothing
         set port [$block findBTerm "scan_out\[$chain\]"]
         set tied [$port getNet]
         if {$tied ne "NULL"} {
             $port disconnect
-            foreach iterm [$tied getITerms] {
-                set driver [$iterm getInst]
-                if {[string match TIE* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-                    odb::dbInst_destroy $driver
-                }
+            while {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+                set driver [[lindex [$tied getITerms] 0] getInst]
+                set input [$driver findITerm A]
+                set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $tied
+                set tied $next
             }
-            if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} { odb::dbNet_destroy $tied }
         }
         if {[llength $order] % 2} {
             set inverter [odb::dbInst_create $block [$db findMaster $scan_inverter] "scan_out_inverter_$chain"]
@@ -150,3 +176,4 @@ puts [exec cat $reports/place.txt]
 
 write_db $build/place.odb
 write_def $build/place.def
+write_verilog $build/place.v

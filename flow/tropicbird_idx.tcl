@@ -51,10 +51,12 @@ set straps {
     {M8 1.6 1.6 20.0 5.0}
     {M9 1.6 1.6 20.0 5.0}
 }
-set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M9} {M8 M9}}
+# The via arrays from M6 up take a cut pitch of 114 nm, because pdngen's
+# default spacing breaks the V6 and V8 rules.
+set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M9 -cut_pitch {0.114 0.114}} {M8 M9 -cut_pitch {0.114 0.114}}}
 set supply_pin_layer M9
 set macro_cells idx_partition
-set macro_connects {{M6 M9}}
+set macro_connects {{M6 M9 -cut_pitch {0.114 0.114}}}
 
 # Scan: chains by clock, numbered as the scan ports
 set scan_chains {clk {32 33 34 35} cfg_clk {36}}
@@ -68,3 +70,49 @@ set clock_layers M4-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICG*}
 set place_density 0.60
 set setup_margin 0
+
+# The projection intake's capture flops and the proj_ready flop stay within
+# 40 um of the west pins, under the early clock branch, with the command
+# flops that copy the capture flops' kind, index and valid bits. The state
+# that decides proj_ready stays on the balanced tree, because it also feeds
+# the dispatch to the partitions. Its paths into ready_q lose the difference
+# in insertion delay, and are short.
+set early_cells {
+    u_proj_intake.ready_q* u_proj_intake.skid_* u_proj_intake.head_*
+    u_proj_intake.cmd_valid_q* u_proj_intake.cmd_kind_q* u_proj_intake.cmd_index_q*
+}
+set place_regions [list [list proj_intake {1.08 189.0 41.0 261.0} $early_cells]]
+
+# Clock tree
+# clk's tree balances the top's flops against each partition's own insertion
+# delay, as the partitions' timing views give it. The projection intake's
+# early cells hang on a branch of their own beside the clk pin instead, so
+# that proj_ready leaves within its cycle. Paths from that branch to the
+# balanced tree take hold buffers.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew 30
+set clock_port clk
+set clock_late_pins {}
+set clock_early_cells $early_cells
+set clock_early_group 48
+set clock_early_buffer BUFx16f_ASAP7_75t_L
+# Hold repair keeps 20 ps in hand, because sign-off's extraction reads port
+# hold paths worse than the flow's own
+set hold_margin 20
+set hold_buffer_percent 60
+set report_ports proj_ready
+
+# Routing
+set route_adjustments {{M2-M7 0.25}}
+# Estimates on the global routes read the spine's long key wires 60 to 80 ps
+# worse than extraction does after detailed routing
+set route_slack_limit 100
+set routed_repair 1
+set antenna_diode {}
+
+# Finish
+# Each threshold voltage has its own fill, so that every row can be filled
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

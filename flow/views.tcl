@@ -5,10 +5,19 @@
 set ::env(SDC_DRIVERS) 0
 set ::env(SIGNOFF_MODE) func
 source flow/load.tcl
-read_db $build/$::env(VIEW_STAGE).odb
+set stage $::env(VIEW_STAGE)
+read_db $build/$stage.odb
+
+# Behind the clock tree the port budgets count from the built tree, and the
+# routed level is timed on its own extraction.
+if {$stage in {cts route final}} { set ::clock_tree_built 1 }
 read_sdc constraints/$design.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $build/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 file mkdir $build/views
 set name [string tolower $corner]

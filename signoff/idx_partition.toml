@@ -40,3 +40,13 @@ input_ns = [0.02, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["preg_wdata[1]", "preg_wdata[2]", "preg_wdata[3]", "preg_wdata[4]", "preg_wdata[5]", "preg_wdata[6]",
+         "preg_wdata[7]", "preg_wdata[8]", "preg_wdata[9]", "preg_wdata[10]", "preg_wdata[11]", "preg_wdata[12]",
+         "preg_wdata[13]", "preg_wdata[14]", "preg_wdata[15]", "preg_wdata[16]", "preg_wdata[17]", "preg_wdata[18]",
+         "preg_wdata[19]", "preg_wdata[20]", "preg_wdata[21]", "preg_wdata[22]", "preg_wdata[23]", "preg_wdata[24]",
+         "preg_wdata[25]", "preg_wdata[26]", "preg_wdata[27]", "preg_wdata[28]", "preg_wdata[29]", "preg_wdata[30]",
+         "preg_wdata[31]", "test_mode"]
+reason = "the base's only writable partition register bit is P_CONTROL[0], so write data bits 1 to 31 are unread until the final drop's mask registers; the partition has no reset synchronizer for test_mode to bypass"

@@ -1,0 +1,48 @@
+# Fill, extraction, final timing and the hand-off views of the layout
+set ::env(CORNERS) {SS FF}
+source flow/load.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_propagated_clock [all_clocks]
+
+# Fill every row
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Extraction
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final.spef
+foreach scene {ss ff} {
+    read_spef -corner $scene $build/final.spef
+}
+
+# Reports
+report_clock_skew > $reports/final_skew.txt
+report_clock_latency > $reports/final_latency.txt
+foreach scene {ss ff} {
+    report_checks -path_delay max -corner $scene -group_path_count 10 -format full_clock_expanded > $reports/final_setup_$scene.txt
+    report_checks -path_delay min -corner $scene -group_path_count 10 -format full_clock_expanded > $reports/final_hold_$scene.txt
+}
+file delete $reports/final_ports.txt
+foreach port $report_ports {
+    report_checks -to [get_ports $port] -format full_clock_expanded >> $reports/final_ports.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.txt
+report_design_area > $reports/final_area.txt
+
+set summary [open $reports/final.txt w]
+puts $summary [format "setup WNS                 %.1f ps" [worst_slack -max]]
+puts $summary [format "setup TNS                 %.1f ps" [total_negative_slack -max]]
+puts $summary [format "hold WNS                  %.1f ps" [worst_slack -min]]
+puts $summary [format "hold TNS                  %.1f ps" [total_negative_slack -min]]
+puts $summary [exec cat $reports/final_area.txt]
+close $summary
+puts [exec cat $reports/final.txt]
