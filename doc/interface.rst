@@ -489,7 +489,7 @@ Where requests meet
    * - Appends to two blocks of one partition, interleaved
      - Each block keeps its own extremes. An append to a block other than the accumulator's reads that block's SRAM words first
    * - Fetch requests of two or more partitions in one cycle
-     - The arbiter takes them round robin. The order on ``mem_req_*`` is free, and the bench must accept any order. Beats go back to their partitions in request order
+     - The arbiter takes them round robin. The order between partitions on ``mem_req_*`` is free, and the bench must accept any order. Each partition's own requests appear in the order in which it issued them. Beats go back to their partitions in request order
    * - Beats for an abandoned block
      - Taken from the fabric. The partition does not write those that arrive after the abandon and reads none of them
    * - Beat at a partition with no request outstanding

@@ -165,6 +165,9 @@ not below *T*. During the scan it chooses among the bounds written so far.
 Picking the candidate clears its pending bit and restarts the pass. The next
 block is picked when the current block's last fetch request is issued, about
 32 cycles before its scoring ends, so the lanes do not wait between blocks.
+Once the scan has written every bound, a partition therefore picks its blocks
+in rank order by bound, and the first requests of its blocks reach
+``mem_req_*`` in that order.
 
 Best-first order matters. Scanning in index order fills the heap with
 arbitrary blocks, and with random block scores about 90 to 100 blocks a
@@ -309,6 +312,17 @@ command register. The top holds four command credits for each partition. An
 append to partition *p* takes one of *p*'s and a query one of every
 partition's. Because a running query sits in the command register, up to four
 more commands can queue behind it in each partition.
+
+Appends that continue the accumulator's block, or start a block at its first
+token, need no SRAM read, and the bounds store takes each one in the cycle in
+which it reaches the command register. Only the partition's four command
+credits limit them. The credit loop takes six cycles (dispatch, spine
+register, the partition's port flop, command queue, ``cmd_credit`` flop and
+the top's credit return), which gives four appends in six cycles. While no
+query runs or drains, 64 appends to one block offered back to back are
+therefore accepted within 128 cycles of the first, which leaves room for the
+start after a reset and a later stage in the loop. An append that needs the
+SRAM read and merge takes about three cycles in the bounds store.
 
 The top dispatches an append while no query is running, and a query when no
 query is running, the previous query's drains have all ended and every

@@ -20,6 +20,9 @@ module tropicbird_idx_tb;
   localparam int ABORT_SAMPLE_EDGES = 2;
   localparam int RESEND_APPENDS = 64;
   localparam int FABRIC_LATENCY = 16;
+  localparam int BLOCK_APPEND_CYCLES = 128;
+  localparam int PICK_MARGIN = 128;
+  localparam int QUERY_SLOTS = 4;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -188,6 +191,7 @@ module tropicbird_idx_tb;
   int last_query_cycles = 0;
   int behind_counts[$];
   int fetch_contexts[$];
+  int fetch_slots[$];
   logic [15:0] beats_requested [BLOCKS_MAX];
 
   // reference figures of the last accepted query
@@ -198,6 +202,16 @@ module tropicbird_idx_tb;
   int last_in_result [PARTITIONS];
   int last_above_threshold [PARTITIONS];
   int last_threshold = 0;
+
+  // bounds of each query still to fetch, and the picks seen at the fetch port
+  int query_bounds [QUERY_SLOTS][BLOCKS_MAX];
+  int order_slot = -1;
+  longint first_pick_cycle [PARTITIONS];
+  int last_pick [PARTITIONS];
+
+  // the open block of the projection unit's back-to-back appends
+  longint block_first_accept = 0;
+  int block_next_token = -1;
 
   // clock-domain state
   longint cycle = 0;
@@ -360,6 +374,65 @@ module tropicbird_idx_tb;
     for (int t = pushed_tokens; t < end_token; t++) key_memory[t] = trap;
   endfunction
 
+  function automatic void drop_fetch_context();
+    void'(fetch_contexts.pop_front());
+    void'(fetch_slots.pop_front());
+  endfunction
+
+  // Once a partition's scan has written every bound and a selector pass has seen them, each pick
+  // is the pending block that ranks first by bound, so the first fetches of its blocks come in
+  // rank order. The scan starts before the partition's first fetch and takes four cycles a local
+  // block. The margin covers the scan pipeline, two selector passes, the wait for a free slot and
+  // the stages to the pins. Request stalls can hold a pick back for longer, so runs with them
+  // are left out.
+  function automatic void check_pick_order(int block);
+    int partition;
+    int slot;
+    int local_blocks;
+    int previous;
+
+    if (request_stall_percent != 0) return;
+    partition = block % PARTITIONS;
+    slot = fetch_slots[0];
+    if (slot != order_slot) begin
+      order_slot = slot;
+      for (int p = 0; p < partition_count; p++) begin
+        first_pick_cycle[p] = -1;
+        last_pick[p] = -1;
+      end
+    end
+    if (first_pick_cycle[partition] < 0) begin
+      first_pick_cycle[partition] = cycle;
+      return;
+    end
+
+    local_blocks = (fetch_contexts[0] - partition + PARTITIONS - 1) / PARTITIONS;
+    if (cycle < first_pick_cycle[partition] + longint'(4 * local_blocks + PICK_MARGIN)) return;
+    previous = last_pick[partition];
+    if (previous >= 0 && better(query_bounds[slot][block], block, query_bounds[slot][previous], previous))
+      fail($sformatf("partition %0d picked block %0d (bound %0d) after block %0d (bound %0d), fetched at cycle %0d",
+                     partition, block, query_bounds[slot][block], previous, query_bounds[slot][previous], cycle));
+    last_pick[partition] = block;
+  endfunction
+
+  // Appends that continue the open block of their partition need no SRAM read, so only the
+  // command credits limit them. Checked on whole blocks offered back to back, with no query since
+  // rst_n. A cycle without an offer ends the run.
+  function automatic void check_append_rate(int token);
+    if (token % BLOCK_TOKENS == 0) begin
+      block_first_accept = cycle;
+      block_next_token = token + 1;
+    end else if (token == block_next_token) begin
+      block_next_token++;
+      if (token % BLOCK_TOKENS == BLOCK_TOKENS - 1 && queries_since_reset == 0 && proj_gap_percent == 0 &&
+          cycle - block_first_accept > longint'(BLOCK_APPEND_CYCLES))
+        fail($sformatf("appends of block %0d accepted over %0d cycles, offered back to back",
+                       token / BLOCK_TOKENS, cycle - block_first_accept));
+    end else begin
+      block_next_token = -1;
+    end
+  endfunction
+
   // clk domain: checks, result and fabric monitors, fabric model, projection driver
   always @(posedge clk) begin : clock_domain
     cycle++;
@@ -382,6 +455,9 @@ module tropicbird_idx_tb;
         expected_accept_cycle.delete();
         behind_counts.delete();
         fetch_contexts.delete();
+        fetch_slots.delete();
+        order_slot = -1;
+        block_next_token = -1;
         for (int b = 0; b < BLOCKS_MAX; b++) beats_requested[b] = '0;
         result_index = 0;
         queries_since_reset = 0;
@@ -417,6 +493,7 @@ module tropicbird_idx_tb;
         fail($sformatf("fetch request changed or withdrawn before mem_req_ready at cycle %0d", cycle));
 
       // projection acceptance, judged before this edge's result word
+      if (!proj_valid) block_next_token = -1;
       if (proj_valid && proj_ready) begin
         for (int i = 0; i < behind_counts.size(); i++) begin
           behind_counts[i]++;
@@ -429,6 +506,8 @@ module tropicbird_idx_tb;
           reference_query(length, proj_data);
           if (length > 0) behind_counts.push_back(0);
           fetch_contexts.push_back(blocks_in_context(length));
+          fetch_slots.push_back(queries_accepted % QUERY_SLOTS);
+          for (int b = 0; b < last_blocks; b++) query_bounds[queries_accepted % QUERY_SLOTS][b] = reference_bound[b];
           queries_accepted++;
           queries_since_reset++;
           last_accept_cycle = cycle;
@@ -436,6 +515,7 @@ module tropicbird_idx_tb;
           append_history.push_back({proj_kind, proj_index, proj_data});
           if (append_history.size() > RESEND_APPENDS) void'(append_history.pop_front());
           if (int'(proj_index) + 1 > accepted_tokens) accepted_tokens = int'(proj_index) + 1;
+          check_append_rate(int'(proj_index));
         end
       end
 
@@ -462,8 +542,8 @@ module tropicbird_idx_tb;
             result_index = 0;
             results_done++;
             // queries without words ahead of this one have completed too
-            while (fetch_contexts.size() != 0 && fetch_contexts[0] == 0) void'(fetch_contexts.pop_front());
-            if (fetch_contexts.size() != 0) void'(fetch_contexts.pop_front());
+            while (fetch_contexts.size() != 0 && fetch_contexts[0] == 0) drop_fetch_context();
+            if (fetch_contexts.size() != 0) drop_fetch_context();
             for (int b = 0; b < BLOCKS_MAX; b++) beats_requested[b] = '0;
           end
         end
@@ -485,12 +565,14 @@ module tropicbird_idx_tb;
           if (edges_since_release <= FETCH_WINDOW_EDGES)
             fail($sformatf("fetch of block %0d beat %0d %0d cycles after rst_n release", block, beat, edges_since_release));
           // a fetch for a later query shows that the queries without words ahead of it are done
-          while (fetch_contexts.size() > 1 && fetch_contexts[0] == 0) void'(fetch_contexts.pop_front());
+          while (fetch_contexts.size() > 1 && fetch_contexts[0] == 0) drop_fetch_context();
           if (fetch_contexts.size() == 0 || block >= fetch_contexts[0]) begin
             fail($sformatf("fetch of block %0d beat %0d outside the running query's context of %0d blocks at cycle %0d",
                            block, beat, fetch_contexts.size() == 0 ? 0 : fetch_contexts[0], cycle));
           end else if (beats_requested[block][beat]) begin
             fail($sformatf("block %0d beat %0d requested twice in one query at cycle %0d", block, beat, cycle));
+          end else if (beat == 0) begin
+            check_pick_order(block);
           end
           beats_requested[block][beat] = 1'b1;
           latency = fabric_latency_random ? traffic_range(1, FABRIC_LATENCY) : FABRIC_LATENCY;
@@ -927,6 +1009,28 @@ module tropicbird_idx_tb;
     end
   endtask
 
+  // A partition scores its blocks at or above the final threshold, and others only until that
+  // threshold reaches it, which is once the partition that sets it has scored its own such
+  // blocks, 32 at least. With the partitions scoring at the same rate, none then scores more than
+  // the largest such count, plus the blocks picked while its scan was still writing bounds (one
+  // every 128 cycles) and two picked just before the threshold arrived. Partition 0 owns the
+  // most blocks.
+  task automatic check_scored_limit(input string label);
+    int largest;
+    int scan_picks;
+    int limit;
+
+    largest = 0;
+    for (int p = 0; p < partition_count; p++) if (last_above_threshold[p] > largest) largest = last_above_threshold[p];
+    if (largest < RESULT_WORDS) largest = RESULT_WORDS;
+    scan_picks = 4 * last_owned[0] / 128 + 1;
+    limit = largest + scan_picks + 2;
+    for (int p = 0; p < partition_count; p++)
+      if (scored[p] > limit)
+        fail($sformatf("%s partition %0d: %0d blocks scored, at most %0d with %0d blocks at or above the final threshold",
+                       label, p, scored[p], limit, last_above_threshold[p]));
+  endtask
+
   // key data
   function automatic logic [255:0] random_key();
     logic [255:0] key;
@@ -1043,11 +1147,13 @@ module tropicbird_idx_tb;
     score_cycles = last_query_cycles;
     $display("FIGURE query_cycles %0d", score_cycles);
     read_partition_counters("workload", 1'b0);
+    check_scored_limit("workload");
 
     submit_query(TOKENS_MAX, query_newest);
     wait_results(2);
     $display("newest blocks highest: %0d cycles", last_query_cycles);
     read_partition_counters("newest blocks highest", 1'b0);
+    check_scored_limit("newest blocks highest");
     check_register(REG_LAST_CYCLES, 32'(last_query_cycles));
     check_register(REG_QUERIES, 32'(queries_since_reset));
 
@@ -1182,6 +1288,7 @@ module tropicbird_idx_tb;
     localparam int MIN_BLOCK = 214;
     localparam int MAX_CHANNEL = 5;
     localparam int MIN_CHANNEL = 9;
+    localparam int HIGH_MIN_CHANNEL = 16;
     int high_max [BLOCKS];
     int high_min [BLOCKS];
     int order [BLOCKS_MAX];
@@ -1218,6 +1325,8 @@ module tropicbird_idx_tb;
           key[8*MAX_CHANNEL +: 8] = 8'sd0;
         end
         if (b == MAX_BLOCK) key[8*MIN_CHANNEL +: 8] = -8'sd70;
+        if (b >= BLOCKS - partition_count)
+          for (int c = HIGH_MIN_CHANNEL; c < channel_count; c++) key[8*c +: 8] = 8'sd127;
         append(BLOCK_TOKENS * b + j, key);
       end
     end
@@ -1233,6 +1342,15 @@ module tropicbird_idx_tb;
     submit_query(BLOCK_TOKENS * BLOCKS, query);
     wait_results(2);
     read_partition_counters("minimum overwrite", 1'b0);
+
+    // A scan only reads. The last block of each partition, still in its accumulator, has the
+    // highest minima on channels 16 to 31, so writing the accumulator during the two scans above
+    // would lower every bound of this query.
+    query = '0;
+    for (int c = HIGH_MIN_CHANNEL; c < channel_count; c++) query[8*c +: 8] = -8'sd64;
+    submit_query(BLOCK_TOKENS * BLOCKS, query);
+    wait_results(3);
+    read_partition_counters("minima after two scans", 1'b0);
   endtask
 
   // rst_n alone in mid-append traffic, once at a random token and once in the middle of
@@ -1680,6 +1798,56 @@ module tropicbird_idx_tb;
     check_register(REG_QUERIES, 32'd3);
   endtask
 
+  // On channels 0 to 7 every block of partition 0 scores above every other block's bound, and
+  // the other partitions' bounds lie far above their scores. Once partition 0 has filled its heap,
+  // only the global threshold stops the others from scoring all of their blocks. On channels 8 to
+  // 15 the tokens of a block are equal and the bounds lie within a few units of each other, so the
+  // pick order at the fetch port shows ties and near ties.
+  task automatic test_selection();
+    localparam int LOCAL_BLOCKS = 48;
+    int blocks;
+    int level [BLOCKS_MAX];
+    logic [255:0] key;
+    logic [255:0] query;
+
+    blocks = partition_count * LOCAL_BLOCKS;
+    random_permutation(level, LOCAL_BLOCKS);
+    for (int b = 0; b < blocks; b++) begin
+      int high;
+      int low;
+      int close [8];
+      high = data_range(40, 75);
+      low = data_range(-100, -60);
+      for (int c = 0; c < 8; c++) close[c] = data_range(20, 23);
+      for (int j = 0; j < block_tokens; j++) begin
+        key = random_key();
+        for (int c = 0; c < 8; c++) begin
+          if (b % partition_count == 0) key[8*c +: 8] = 8'(80 + level[b / partition_count]);
+          else key[8*c +: 8] = 8'(c == j % 8 ? high : low);
+          key[8*(c + 8) +: 8] = 8'(close[c]);
+        end
+        append(BLOCK_TOKENS * b + j, key);
+      end
+    end
+
+    // shared threshold
+    query = '0;
+    for (int c = 0; c < 8; c++) query[8*c +: 8] = 8'sd64;
+    submit_query(BLOCK_TOKENS * blocks, query);
+    wait_results(1);
+    read_partition_counters("threshold from partition 0", 1'b0);
+    check_scored_limit("threshold from partition 0");
+
+    // close bounds, all maxima and then half minima
+    query = '0;
+    for (int c = 8; c < 16; c++) query[8*c +: 8] = 8'sd32;
+    submit_query(BLOCK_TOKENS * blocks, query);
+    for (int c = 12; c < 16; c++) query[8*c +: 8] = -8'sd32;
+    submit_query(BLOCK_TOKENS * blocks, query);
+    wait_results(3);
+    read_partition_counters("close bounds", 1'b0);
+  endtask
+
   task automatic test_random_start();
     wait_cycles(100);
     check_register(REG_STATUS, 32'd0);
@@ -1768,6 +1936,7 @@ module tropicbird_idx_tb;
       "registers": test_registers();
       "stalls": test_stalls();
       "random_start": test_random_start();
+      "selection": test_selection();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
