@@ -142,7 +142,7 @@ Second review
      - One poor early pick: partition P, which sets the final threshold, scores its non-surviving block 0 first, so its root reaches the threshold only with its 33rd block, and a 34th block with a bound just below the threshold is already in flight. The query then takes 34 x 128 + 150 = 4,502 cycles.
      - High
      - A block in flight is abandoned as soon as its bound falls below the threshold, which is exact. The reference model's estimate of this case is 4,502 cycles without the rule and 4,378 with it. A second threshold from each partition's fourth-best score is not adopted, because the abandon rule needs no new port or top logic.
-     - Abandon rule, the assertion in ``threshold_net`` that a root reaches every comparator in four cycles against the six allowed (active in every simulation), and ``+test=workload``
+     - Abandon rule, the assertion in ``threshold_net`` that a root reaches every comparator in four cycles against the six allowed (evaluated in the four-state runs of the testbench, since sign-off's own two-state build leaves assertions out), and ``+test=workload``
    * - S6
      - ``proj_ready`` has 1,176 - 765 - 35 = 376 ps from the clock edge at the ``clk`` pin, including the clock's insertion delay. On the balanced tree the flop would see the insertion of a partition 500 um away plus its own tree, and above about 250 ps at the slow corner the frozen interface fails. The miss shows only after clock trees.
      - High

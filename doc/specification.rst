@@ -253,8 +253,8 @@ The heap's root feeds the partition's own comparators in the next cycle. A
 change of the heap's root reaches the other partitions' comparators four
 cycles later: the partition's root output flop, the top's capture flop, the
 maximum of eight into the top's output flop, and the partition's input flop.
-The requirements allow six. An assertion in ``threshold_net`` checks in every
-simulation that each valid root of the running query is covered by the
+The requirements allow six. An assertion in ``threshold_net`` checks, in the
+four-state runs of every testbench run, that each valid root of the running query is covered by the
 threshold that the top sends two cycles after the root reaches the top, which
 is the four-cycle path.
 
@@ -991,7 +991,9 @@ Threshold latency
 
 A root change reaches every prune comparator in four cycles, as shown under
 Global threshold, against the six cycles allowed. The assertion in
-``threshold_net`` checks the four-cycle path in every simulation.
+``threshold_net`` checks the four-cycle path in the four-state runs of the
+testbench. Sign-off's own two-state runs build the testbench without
+assertions, so it is not evaluated there.
 
 Cells and flops
 ---------------

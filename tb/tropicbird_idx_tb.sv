@@ -1258,12 +1258,22 @@ module tropicbird_idx_tb;
     wait_results(7);
     read_partition_counters("newest blocks highest", 1'b0);
 
-    // shorter context, then more appends and a longer one
+    // shorter context, then two blocks of one partition appended interleaved
+    // Block 328 gets its strong first token before all of block 320 (the same
+    // partition) and the rest of its tokens after it. Its word must still hold
+    // that token, or its bound falls below the threshold and it is pruned.
     submit_query(10000, random_query());
     wait_results(8);
-    append_cluster_block(blocks, 3);
-    append_cluster_block(blocks + 1, 3, 36);
-    submit_query(BLOCK_TOKENS * blocks + 100, random_query());
+    for (int b = blocks; b < blocks + 8; b++) store_cluster_block(b, 3, BLOCK_TOKENS);
+    for (int j = 0; j < BLOCK_TOKENS; j++) key_memory[BLOCK_TOKENS * blocks + j][7:0] = 8'(-100);
+    key_memory[BLOCK_TOKENS * (blocks + 8)] = uniform_vector(127);
+    for (int j = 1; j < 36; j++) key_memory[BLOCK_TOKENS * (blocks + 8) + j] = uniform_vector(-100);
+    send_appends(BLOCK_TOKENS * (blocks + 8), 1);
+    send_appends(BLOCK_TOKENS * blocks, BLOCK_TOKENS * 8);
+    send_appends(BLOCK_TOKENS * (blocks + 8) + 1, 35);
+    query = '0;
+    query[7:0] = 8'sd127;
+    submit_query(BLOCK_TOKENS * (blocks + 8) + 36, query);
     wait_results(9);
     read_partition_counters("interleaved appends", 1'b0);
 
