@@ -58,7 +58,8 @@
       "+test=reset_register",
       "+test=registers",
       "+test=stalls",
-      "+test=random_start"
+      "+test=random_start",
+      "+test=selection"
     ]
   },
   "spec": "doc/specification.rst",
