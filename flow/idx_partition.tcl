@@ -80,7 +80,9 @@ set clock_early_cells {}
 # Hold repair keeps 25 ps in hand, because sign-off's extraction read port
 # hold paths up to 12 ps worse than the flow's own
 set hold_margin 25
-set hold_buffer_percent 40
+# The last routed run needed about 23,000 hold buffers, 40% of the placed
+# cells, so the cap stands above that
+set hold_buffer_percent 50
 set report_ports {}
 
 # Routing
