@@ -9,7 +9,7 @@ needs to place, connect, time, power and test the block. The ports and their
 rules are in the Tropicbird-IDX interface document, and the design is in the
 Tropicbird-IDX specification.
 
-The block is not signed off yet and its RTL is not frozen. Every size and
+The block is not signed off yet. Its RTL is frozen at commit 08ee2d3. Every size and
 timing figure here is an estimate until the run records give a measured one.
 
 Outline and pins

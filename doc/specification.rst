@@ -1083,6 +1083,8 @@ level.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. At freeze this section will give the commit, the
-partition side and the top outline that the 50% rule gives, and from then on
+The RTL is frozen at commit 08ee2d3, the partition's root-score fix that the
+four-state testbench runs called for (run record 005). The 50% rule gives a
+partition side of 156.87 um (run record 001), which the partition's floorplan
+settings now hold fixed, and a top die of 677.808 x 451.980 um. From here on
 an RTL change needs a reason from a report, a review or a failing test.

@@ -1,10 +1,10 @@
 # idx_partition settings, by stage
 
 # Floorplan
-# The side is computed from the netlist until the RTL is frozen, and then
-# written here so that it never moves.
+# The side was computed from the first synthesis for 50% utilization by the
+# specification's definition, and is fixed from RTL freeze on
 set outline square
-set side {}
+set side 156.870
 set utilization 0.50
 set core_margin 1.08
 set site asap7sc7p5t
