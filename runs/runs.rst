@@ -40,3 +40,43 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not routed
      - not routed
      - 5,096
+   * - `003 <003_partition_route_signoff.rst>`_
+     - idx_partition
+     - 7c27a58
+     - GDS, sign-off OPEN
+     - +203.0
+     - 0
+     - +16.6
+     - 10 edges over adjusted capacity, none over real tracks
+     - 0 router, deck pass
+     - 11,460
+   * - `004 <004_top_route_signoff.rst>`_
+     - tropicbird_idx
+     - 7c27a58
+     - GDS, sign-off FAIL
+     - -5.2
+     - -8.3
+     - +18.0
+     - 4,161 edges over adjusted capacity, none over real tracks
+     - 0 router, 11,690 deck
+     - 8,450
+   * - `005 <005_mutants_and_four_state.rst>`_
+     - both
+     - 08ee2d3
+     - testbench only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `006 <006_own_checks_and_ci.rst>`_
+     - both
+     - b5ae599
+     - own checks, CI
+     - +1.1 flat
+     - 0
+     - +19.7 flat
+     - 
+     - 
+     - 
