@@ -374,7 +374,9 @@ prune it yet. The query time is therefore about 128 cycles for each block that
 the busiest partition scores, plus about 150 cycles for the first fetch round
 trip, the drain, the merge and the result words. The floor of 33 blocks gives
 33 x 128 + 150 = 4,374 cycles, 125 cycles under the target. Each further block
-in the busiest partition adds 128 cycles. With 8 lanes the floor is
+in the busiest partition adds 128 cycles. A query must take at most
+128 x (blocks scored by the busiest partition + 1) + 150 cycles, which leaves
+one block for the partitions' uneven starts. With 8 lanes the floor is
 33 x 256 + 150 = 8,598 cycles, so ``LANES`` stays at 16.
 
 The final threshold is set by one partition P, which holds 32 blocks whose
