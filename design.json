@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=stalls",
       "+test=random_start",
-      "+test=selection"
+      "+test=selection",
+      "+test=bounds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,8 @@ module tropicbird_idx_tb;
   localparam int FABRIC_LATENCY = 16;
   localparam int BLOCK_APPEND_CYCLES = 128;
   localparam int PICK_MARGIN = 128;
+  localparam int BLOCK_SCORE_CYCLES = 128;
+  localparam int QUERY_OVERHEAD_CYCLES = 150;
   localparam int QUERY_SLOTS = 4;
 
   // clocks and resets
@@ -485,6 +487,10 @@ module tropicbird_idx_tb;
         fail($sformatf("unknown control output at cycle %0d", cycle));
       if (edges_since_release > READY_EDGES && mem_key_ready !== 1'b1)
         fail($sformatf("mem_key_ready low outside reset at cycle %0d", cycle));
+      // ready rises at the fourth edge after the release, never sooner
+      if (edges_since_release <= READY_EDGES && (proj_ready !== 1'b0 || mem_key_ready !== 1'b0))
+        fail($sformatf("proj_ready %b mem_key_ready %b before edge %0d after rst_n release",
+                       proj_ready, mem_key_ready, READY_EDGES));
 
       // held outputs
       if (result_waiting && (res_valid !== 1'b1 || {res_last, res_data} !== result_held))
@@ -1031,6 +1037,20 @@ module tropicbird_idx_tb;
                        label, p, scored[p], limit, last_above_threshold[p]));
   endtask
 
+  // About 128 cycles for each block the busiest partition scores and 150 for the rest. The
+  // abandoned block's outstanding beats can add up to one more block's time.
+  task automatic check_query_time(input string label);
+    int busiest;
+    int limit;
+
+    busiest = 0;
+    for (int p = 0; p < partition_count; p++) if (scored[p] > busiest) busiest = scored[p];
+    limit = BLOCK_SCORE_CYCLES * (busiest + 1) + QUERY_OVERHEAD_CYCLES;
+    if (last_query_cycles > limit)
+      fail($sformatf("%s: query took %0d cycles, at most %0d with %0d blocks scored in the busiest partition",
+                     label, last_query_cycles, limit, busiest));
+  endtask
+
   // key data
   function automatic logic [255:0] random_key();
     logic [255:0] key;
@@ -1148,12 +1168,14 @@ module tropicbird_idx_tb;
     $display("FIGURE query_cycles %0d", score_cycles);
     read_partition_counters("workload", 1'b0);
     check_scored_limit("workload");
+    check_query_time("workload");
 
     submit_query(TOKENS_MAX, query_newest);
     wait_results(2);
     $display("newest blocks highest: %0d cycles", last_query_cycles);
     read_partition_counters("newest blocks highest", 1'b0);
     check_scored_limit("newest blocks highest");
+    check_query_time("newest blocks highest");
     check_register(REG_LAST_CYCLES, 32'(last_query_cycles));
     check_register(REG_QUERIES, 32'(queries_since_reset));
 
@@ -1810,9 +1832,11 @@ module tropicbird_idx_tb;
 
   // On channels 0 to 7 every block of partition 0 scores above every other block's bound, and
   // the other partitions' bounds lie far above their scores. Once partition 0 has filled its heap,
-  // only the global threshold stops the others from scoring all of their blocks. On channels 8 to
-  // 15 the tokens of a block are equal and the bounds lie within a few units of each other, so the
-  // pick order at the fetch port shows ties and near ties.
+  // only the global threshold stops the others from scoring all of their blocks. Channels 16 to
+  // 23 do the same with partition 5 and channels 24 to 31 with partition 4, whose heap then
+  // holds the whole result. On channels 8 to 15 the tokens of a block are equal and the
+  // bounds lie within a few units of each other, so the pick order at the fetch port shows ties
+  // and near ties.
   task automatic test_selection();
     localparam int LOCAL_BLOCKS = 48;
     int blocks;
@@ -1835,6 +1859,10 @@ module tropicbird_idx_tb;
           if (b % partition_count == 0) key[8*c +: 8] = 8'(80 + level[b / partition_count]);
           else key[8*c +: 8] = 8'(c == j % 8 ? high : low);
           key[8*(c + 8) +: 8] = 8'(close[c]);
+          if (b % partition_count == 5) key[8*(c + 16) +: 8] = 8'(80 + level[b / partition_count]);
+          else key[8*(c + 16) +: 8] = 8'(c == (j + 3) % 8 ? high : low);
+          if (b % partition_count == 4) key[8*(c + 24) +: 8] = 8'(80 + level[b / partition_count]);
+          else key[8*(c + 24) +: 8] = 8'(c == (j + 5) % 8 ? high : low);
         end
         append(BLOCK_TOKENS * b + j, key);
       end
@@ -1848,14 +1876,91 @@ module tropicbird_idx_tb;
     read_partition_counters("threshold from partition 0", 1'b0);
     check_scored_limit("threshold from partition 0");
 
+    query = '0;
+    for (int c = 16; c < 24; c++) query[8*c +: 8] = 8'sd64;
+    submit_query(BLOCK_TOKENS * blocks, query);
+    wait_results(2);
+    read_partition_counters("threshold from partition 5", 1'b0);
+    check_scored_limit("threshold from partition 5");
+
+    query = '0;
+    for (int c = 24; c < 32; c++) query[8*c +: 8] = 8'sd64;
+    submit_query(BLOCK_TOKENS * blocks, query);
+    wait_results(3);
+    read_partition_counters("threshold from partition 4", 1'b0);
+    check_scored_limit("threshold from partition 4");
+
     // close bounds, all maxima and then half minima
     query = '0;
     for (int c = 8; c < 16; c++) query[8*c +: 8] = 8'sd32;
     submit_query(BLOCK_TOKENS * blocks, query);
     for (int c = 12; c < 16; c++) query[8*c +: 8] = -8'sd32;
     submit_query(BLOCK_TOKENS * blocks, query);
-    wait_results(3);
+    wait_results(5);
     read_partition_counters("close bounds", 1'b0);
+  endtask
+
+  // Channels 0 and 1: partition 0 holds 36 blocks whose tokens alternate (100, 0) and (0, 100),
+  // bound 400 and score 200, and block 64 (local 8) with every token (70, 70), bound and score
+  // 280. Block 64 is picked after the 36 others, once the root of 200 has formed. Its bound has
+  // bit 8 set and lies less than 256 above that root.
+  // Channels 4 and 5: partition 5 holds five blocks of equal tokens with bounds 397 to 399 and
+  // then block 45, whose bound of 400 comes from its first token's odd channel 4 value alone.
+  // Channels 24 to 31: only partition 7's blocks score above zero, all equally. Once its heap is
+  // full the others are pruned, while its own blocks tie with its root and are kept. Its last
+  // blocks are fetched alone with a varying fabric latency, so its beats arrive back to back and
+  // queue in the key buffer.
+  task automatic test_bounds();
+    localparam int LOCAL_BLOCKS = 37;
+    localparam int LATE_BLOCK = 64;
+    localparam int FIRST_TOKEN_BLOCK = 45;
+    int blocks;
+    int channel5 [5];
+    logic [255:0] key;
+    logic [255:0] query;
+
+    channel5 = '{3, 2, 1, 3, 2};
+    blocks = partition_count * (LOCAL_BLOCKS - 1) + 1;
+    for (int b = 0; b < blocks; b++) begin
+      for (int j = 0; j < block_tokens; j++) begin
+        key = '0;
+        if (b == LATE_BLOCK) begin
+          key[7:0] = 8'sd70;
+          key[15:8] = 8'sd70;
+        end else if (b % partition_count == 0) begin
+          key[7:0] = j % 2 == 0 ? 8'sd100 : 8'sd0;
+          key[15:8] = j % 2 == 0 ? 8'sd0 : 8'sd100;
+        end else if (b == FIRST_TOKEN_BLOCK) begin
+          key[39:32] = j == 0 ? 8'sd101 : -8'sd100;
+        end else if (b % partition_count == 5 && b < FIRST_TOKEN_BLOCK) begin
+          key[39:32] = 8'sd100;
+          key[47:40] = 8'(channel5[b / partition_count]);
+        end
+        if (b % partition_count == 7) key[255:192] = {8{8'sd20}};
+        append(BLOCK_TOKENS * b + j, key);
+      end
+    end
+
+    query = '0;
+    query[7:0] = 8'sd64;
+    query[15:8] = 8'sd64;
+    submit_query(BLOCK_TOKENS * blocks, query);
+    wait_results(1);
+    read_partition_counters("root of 200", 1'b0);
+
+    query = '0;
+    query[39:32] = 8'sd127;
+    query[47:40] = 8'sd32;
+    submit_query(BLOCK_TOKENS * blocks, query);
+    wait_results(2);
+    read_partition_counters("first token maximum", 1'b0);
+
+    fabric_latency_random = 1'b1;
+    query = '0;
+    for (int c = 24; c < 32; c++) query[8*c +: 8] = 8'sd64;
+    submit_query(BLOCK_TOKENS * blocks, query);
+    wait_results(3);
+    read_partition_counters("partition 7 alone", 1'b0);
   endtask
 
   task automatic test_random_start();
@@ -1947,6 +2052,7 @@ module tropicbird_idx_tb;
       "stalls": test_stalls();
       "random_start": test_random_start();
       "selection": test_selection();
+      "bounds": test_bounds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
