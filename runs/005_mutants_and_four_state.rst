@@ -66,3 +66,18 @@ that always carries the block in flight, and a key-buffer clock gate whose
 slot registers are never read before a beat is written. The top level's own
 draw (24 of 30, 13 of 20 control) still misses its bars; its survivors stand
 in the pending list.
+
+Top level. The top's own draw caught 24 of 30 and 13 of 20 in control logic
+in the CI dry run. Further checks answered it: ``proj_ready`` and
+``mem_key_ready`` stay low until the fourth ``clk`` edge after ``rst_n``
+rises (a reset synchronizer stage without reset), every query meets the
+specification's bound on query time (a fetch read counter that made one
+partition score at 160 cycles a block), two more partitions set the global
+threshold in ``+test=selection``, and a new run ``+test=bounds`` with fixed
+data (a bound with bit 8 set just above the local root, a block whose bound
+comes from its first token alone, one partition fetching its last tied
+blocks alone). Judged against sign-off's own mutated netlists, the draw went
+to 28 of 30 and 17 of 20. Two survivors have no effect at the ports that we
+can find: a wait flag in the register bridge left set after a reset, which
+no partition answer can meet, and an early scan-done flag, which matters
+only if a selector pass found nothing pending while the scan still writes.
