@@ -9,9 +9,9 @@ every finding with its severity, the fix now in the specification (or the
 reason for none) and the test or run that must cover it.
 
 Testbench runs are named by their plusarg (``+test=...``). The reference
-model's tests (``pytest model``) have been run and pass. Of the flow runs
-below, the first partition synthesis and placement has been made (run record
-001). The run records will name each other run as it is made.
+model's tests (``pytest model``) have been run and pass, and every testbench
+run passes in two and in four states. The flow runs named below are in run
+records 001 to 007.
 
 Review of the architecture
 ==========================
@@ -147,4 +147,4 @@ Second review
      - ``proj_ready`` has 1,176 - 765 - 35 = 376 ps from the clock edge at the ``clk`` pin, including the clock's insertion delay. On the balanced tree the flop would see the insertion of a partition 500 um away plus its own tree, and above about 250 ps at the slow corner the frozen interface fails. The miss shows only after clock trees.
      - High
      - ``proj_intake``'s port flops are clocked from an early branch near the ``clk`` pin with at most 120 ps of insertion at the slow corner, and the budget is spent as insertion, flop, reset gate and output buffer.
-     - Early clock branch, and the port-budget check at the top after clock trees, which is still to be run
+     - Early clock branch (117 ps of insertion at the slow corner after extraction, ``proj_ready`` +98 ps against the ``clk`` pin, run record 004). Sign-off counts the projection budgets from the mean clock arrival of the port registers, which the early branch moves, so that check stays open
