@@ -80,3 +80,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - 
      - 
      - 
+   * - `007 <007_partition_frozen_rtl.rst>`_
+     - idx_partition
+     - 9e7459b
+     - GDS, sign-off 27 passed, record unrecorded
+     - +155.8
+     - 0
+     - +18.2
+     - none over real tracks
+     - 0 router, deck pass
+     - 11,669
