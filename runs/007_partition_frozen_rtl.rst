@@ -56,7 +56,8 @@ give SIGNOFF PASS, but that run has not been made.
      - 23 of 30, 15 of 20
      - 29 of 30, 16 of 20
 
-Setup slack fell by 47 ps and the IR drop rose towards its 0.5% limit, with
-the thread count of the repair steps as the only other difference; the
-larger hold repair (2,200 more cells) sits on the same rails. The IR margin
+Setup slack fell by 47 ps and the IR drop rose towards its 0.5% limit. The
+differences from run 003 are the root-score fix, the flow's thread count
+(eight against two) and the hold cap, and we have not separated their
+effects. The IR margin
 is now thin and should be watched when the final drop adds 8% of cells.
