@@ -63,3 +63,13 @@ pending list (25 of 30 at that commit, see run 005).
 
 Not run: capture-mode scan and test coverage, and a flat run on sign-off's
 own parasitics (the flow's extraction was used).
+
+A second dry run on commit 8b9549c, with the testbench's new checks and the
+mutant rows gone from the pending list, passed every step in about 25
+minutes (two threads a step, on the shared machine).
+
+.. code-block:: text
+
+   PASS  function-idx_partition             596 s
+   PASS  function-tropicbird_idx           1458 s
+   18 passed, 0 failed
