@@ -280,3 +280,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - 0 router, 0 deck beyond stock
      - 10,182
+   * - `082 <082_port_skew_retry.rst>`_
+     - tropicbird_idx
+     - cbfaa60
+     - run 080's top, sign-off 1.6d clocks only: port skew still counts the offsets into the mean
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 6,992
