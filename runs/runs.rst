@@ -290,3 +290,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - not run
      - 6,992
+   * - `083 <083_drop_top_first_signoff.rst>`_
+     - tropicbird_idx, final drop
+     - 403a541
+     - clean checkout, GDS, sign-off FAIL: port skew (sign-off's mean), levels and record (no partition run, no row yet)
+     - +60.1
+     - 0
+     - +3.2
+     - not read
+     - 0 router, 0 deck beyond stock
+     - 6,770
