@@ -378,6 +378,14 @@ module tropicbird_idx_tb;
     for (int t = pushed_tokens; t < end_token; t++) key_memory[t] = trap;
   endfunction
 
+  // blocks of one partition whose first beat the running query has requested
+  function automatic int blocks_picked(int partition);
+    int count;
+    count = 0;
+    for (int b = partition; b < BLOCKS_MAX; b += PARTITIONS) count += int'(beats_requested[b][0]);
+    return count;
+  endfunction
+
   function automatic void drop_fetch_context();
     void'(fetch_contexts.pop_front());
     void'(fetch_slots.pop_front());
@@ -1242,6 +1250,8 @@ module tropicbird_idx_tb;
   endtask
 
   task automatic test_queries();
+    localparam int FULL_HEAP_PICKS = 34;
+    localparam int LATE_RESET_BLOCKS = 48;
     logic [255:0] key;
     logic [255:0] query;
     int blocks;
@@ -1326,6 +1336,22 @@ module tropicbird_idx_tb;
     wait_results(11);
     read_partition_counters("prune enabled again", 1'b0);
     check_register(REG_QUERIES, 32'd11);
+
+    // rst_n while the heaps are full, then a context whose blocks all rank behind every block
+    // that was in a heap. An entry left valid over the reset would hold back each insertion
+    // and be drained into the result.
+    for (int p = 0; p < partition_count; p++) write_register(partition_address(p, P_CONTROL), 32'd1);
+    query = '0;
+    query[7:0] = 8'sd127;
+    resend_after_reset = 1'b0;
+    submit_query(BLOCK_TOKENS * blocks, query);
+    while (blocks_picked(0) < FULL_HEAP_PICKS) @(posedge clk);
+    if (results_done != 11) fail("full heaps: query finished before the reset");
+    clock_reset_pulse(CLOCK_RESET_CYCLES);
+    submit_query(BLOCK_TOKENS * LATE_RESET_BLOCKS, query);
+    wait_results(12);
+    resend_after_reset = 1'b1;
+    check_register(REG_QUERIES, 32'd1);
   endtask
 
   // The bounds store must overwrite: appends of -1 then +5 to one channel of a fresh block
