@@ -300,3 +300,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - 0 router, 0 deck beyond stock
      - 6,770
+   * - `090 <090_mutant_survivors.rst>`_
+     - both
+     - e831619
+     - RTL bench, a full heap reset added; sign-off design, bench, coverage pass
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
