@@ -310,3 +310,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - not run
      - not read
+   * - `084 <084_release_signoff.rst>`_
+     - both, both revisions
+     - ad8d963
+     - release 1.0: clean checkout, make signoff; partitions PASS, tops OPEN (port skew, sign-off's mean)
+     - partition +173.0, top +60.3; drop +150.8, +60.1
+     - 0
+     - partition +9.3, top +2.1; drop +9.3, +3.2
+     - not read
+     - 0 router, 0 deck beyond stock
+     - 9,666, 6,992; drop 10,182, 6,770

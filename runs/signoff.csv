@@ -40,3 +40,17 @@ tropicbird_idx,setup_slack_ns,0.060254
 tropicbird_idx,synth_cells,17301
 tropicbird_idx,timed_endpoints,43973
 tropicbird_idx,wire_length_um,2.15262e+06
+tropicbird_idx_drop,bench_query_cycles,4319
+tropicbird_idx_drop,cell_area_um2,6769.8
+tropicbird_idx_drop,core_area_um2,78077.9
+tropicbird_idx_drop,die_area_um2,306356
+tropicbird_idx_drop,excepted_endpoints,392
+tropicbird_idx_drop,exceptions,13
+tropicbird_idx_drop,hold_slack_ns,0.003229
+tropicbird_idx_drop,max_delays_ns,16.176
+tropicbird_idx_drop,period_ns,1.176
+tropicbird_idx_drop,power_mw,250.942
+tropicbird_idx_drop,setup_slack_ns,0.060053
+tropicbird_idx_drop,synth_cells,17171
+tropicbird_idx_drop,timed_endpoints,44605
+tropicbird_idx_drop,wire_length_um,2.1033e+06
