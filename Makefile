@@ -82,6 +82,7 @@ FORCE:
 
 include eco/drop.mk
 include eco/drop_bench.mk
+include checks/drop_assertions.mk
 
 # Stamp of a stage's inputs: $(1) level, $(2) stage, $(3) files, $(4) settings.
 # The file is replaced only when the hash changes, so its date moves only then.
