@@ -2,7 +2,7 @@
 
 ifeq ($(REVISION),drop)
 
-ASSERTION_DIR     := $(CHECKS_DIR)/assertions
+ASSERTION_DIR      = $(CHECKS_DIR)/assertions
 ASSERTION_CHECKER := checks/drop_assertions.sv
 ASSERTION_NAMES   := bound_write_once pick_once started_after_copies mask_window scan_last
 ASSERTION_JOBS    ?= 2
