@@ -63,12 +63,12 @@ check-assertions:
 	    writes="$$writes $$(grep -h '^drop assertions: mask writes at' $$log | cut -d: -f3)"; \
 	    changes="$$changes $$(grep -h '^drop assertions: of which changed' $$log | cut -d: -f3)"; \
 	done; \
-	echo "mask writes at each edge from r - 6 to r + 2 over the three sweeps:"; \
+	echo "mask writes at each edge from r - 6 to r + 2 over the sweeps:"; \
 	echo "$$writes" | awk '{ for (i = 1; i <= NF; i++) sum[(i - 1) % 9] += $$i } \
 	    END { line = "  writes"; for (o = 0; o < 9; o++) line = line sprintf(" %d", sum[o]); print line }'; \
-	echo "$$changes" | awk '{ for (i = 1; i <= NF; i++) sum[(i - 1) % 9] += $$i } \
+	echo "$$changes" | awk -v expected=$$((9 * $(words $(SWEEP_RUNS)))) '{ for (i = 1; i <= NF; i++) sum[(i - 1) % 9] += $$i } \
 	    END { line = "  changing the word"; for (o = 0; o < 9; o++) line = line sprintf(" %d", sum[o]); print line; \
-	          if (NF != 27) { print "FAIL  the sweeps gave " NF " of 27 histogram counts"; exit 1 } \
+	          if (NF != expected) { print "FAIL  the sweeps gave " NF " of " expected " histogram counts"; exit 1 } \
 	          for (o = 0; o < 9; o++) if (sum[o] == 0) { printf "FAIL  no word-changing write at r%+d\n", o - 6; bad = 1 } \
 	          exit bad }' || failed=1; \
 	exit $$failed

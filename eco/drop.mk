@@ -35,7 +35,7 @@ $(foreach level,$(DROP_LEVELS),$(eval drop-$(level)-signoff: drop-$(level)-gds ;
     signoff run signoff/$(level)_drop.toml $(SIGNOFF_ARGS) > $(DROP_BUILD)/$(level)/logs/signoff.log 2>&1))
 
 drop-signoff:
-	$(MAKE) -k $(foreach level,$(DROP_LEVELS),drop-$(level)-signoff) $(addprefix drop-,$(OWN_CHECKS)) \
+	$(MAKE) -k $(foreach level,$(DROP_LEVELS),drop-$(level)-signoff) $(addprefix drop-,$(OWN_CHECKS)) drop-check-assertions \
 	    drop-check-frozen FLOORPLAN_STAGE=final FROZEN_STAGE=final
 
 drop-%: drop-src
