@@ -190,7 +190,7 @@ specification's list of RTL changes by module includes all of them.
      - The plan's 20-seed table put the drop at up to 4,503 cycles for 24 of its 60 workloads, over the goal of 4,499. The partition that sets the final threshold sat at the 33-block floor and scored a protected block that was not among its 32 best (34 x 128 + 150 = 4,502).
      - High
      - The protected block is found at the start from *L*, ``part_id`` and its mask bit, picked in the first cycle after the start with the bound 32,767, and left out of the scan. Leaving it out, instead of writing its bound without a pending bit as proposed, keeps the bound table at its base logic and rules out a second pick by construction. The model now counts the selector's start (69 cycles, an estimate) in each partition, which the base's overhead held. Over 20 seeds with 1, 2, 4 and 8 sequences the slowest query is 4,376 cycles, and none is over the goal. Most of the old miss came from the model's instant first pick of block 0, and with the start counted a protected block picked on its scan gives up to 4,379. The pick at the start gains most when the newest blocks score lowest (4,307 against 4,400 cycles by bound). The goal test no longer expects a failure.
-     - Model ``--packed`` and the goal test over 20 seeds, model tests that no block is scored twice and that the protected block is scored first, ``+test=workload`` on the drop (``FIGURE query_cycles``, with the newest blocks scoring lowest), an assertion that no block is picked twice in a query
+     - Model ``--packed`` and the goal test over 20 seeds, model tests that no block is scored twice and that the protected block is scored first, ``+test=workload`` on the drop (``FIGURE query_cycles``, with the newest blocks scoring lowest), an assertion that no block is picked twice in a query, bound into every partition in the drop's assertion check (``make drop-check-assertions``, run record 091)
    * - D3
      - The plan assumed a block layout that it never stated. With a paged layout a sequence that holds blocks 600 to 611 and then block 300 has *L* = 19,264, which leaves 600 to 611 beyond the context and protects only block 300 of its newest four. A sequence split into two runs, or one that wraps past block 2,047, loses blocks or protection in the same way, and the slice gives no sign of it.
      - High
@@ -200,7 +200,7 @@ specification's list of RTL changes by module includes all of them.
      - ``STARTED`` relied on ``root_seq`` behaviour that was not defined. If ``root_seq`` were cleared at the start and set only with a full heap, a query with sequence bit 1 and a partition holding 3 allowed blocks would never be counted, and rules 1 and 2 would deadlock. If it took the bit only at the finish, the next mask load could not overlap the query. No reset value was given, so the first query after ``rst_n`` could be counted at dispatch.
      - Medium
      - As proposed. ``root_seq`` takes the running query's bit at the edge after the partition starts it, whatever the heap holds, and is never cleared. It is 0 after reset, and the top's sequence bit is 0 after reset and flips at each dispatch, so the first query carries 1. The top clears its all-started flag at dispatch and in reset and counts on the flag's rise. The specification shows why the order cannot deadlock.
-     - ``+test=mask_order`` (both sequence bits, partitions with 0 and 3 allowed blocks, the first query after ``rst_n``, next-mask writes at the first moment rule 2 allows), an assertion that ``STARTED`` rises only after all eight running copies are taken, model test of ``STARTED`` after a reset
+     - ``+test=mask_order`` (both sequence bits, partitions with 0 and 3 allowed blocks, the first query after ``rst_n``, next-mask writes at the first moment rule 2 allows), an assertion that ``STARTED`` rises only after all eight running copies are taken (the drop's assertion check, run record 091), model test of ``STARTED`` after a reset
    * - D5
      - A mask lost to ``rst_n`` showed at no port. After ``STARTED`` counted query *n*, a 64-cycle ``rst_n`` came while the register port was idle, so no access saw the abort value. A master that writes only the changed words left the others at all ones, and the next result mixed in other sequences' blocks. Detecting the loss by reading every word took 64 reads, and both signs also occur in normal operation.
      - Medium
@@ -210,7 +210,7 @@ specification's list of RTL changes by module includes all of them.
      - The scan's first block and its end were not pinned down. The running copy is taken only at the start, so reading the first allowed block in the first cycle needs a 256-bit find-first and the context limit in one cycle, or a later start that the figures left out. A search that wraps past local 255 would read a block twice and set its pending bit again.
      - Low
      - The running copy is the list of blocks still to read. The edge after the start clears its bits beyond the context and the protected bit, a two-stage find-first gives the first block, read at the fourth edge after the start, and each read clears its bit. The scan ends when no bit is left, so it never wraps. The model counts the four cycles.
-     - ``+test=mask_short`` (only local 0, only local 255, and both at *L* = 131,072), an assertion that no bound-table entry is written twice in a query, model test of the scan's end
+     - ``+test=mask_short`` (only local 0, only local 255, and both at *L* = 131,072), assertions that no bound-table entry is written twice in a query and that the bound write marked last is the query's last (the drop's assertion check, run record 091), model test of the scan's end
    * - D7
      - The protected test "global index at least *nb* - 4" in unsigned arithmetic protects nothing for *nb* = 1 to 3 (*L* = 130 gives 4,095 in 12 bits).
      - Low
@@ -220,7 +220,7 @@ specification's list of RTL changes by module includes all of them.
      - Outcomes that verification needs were missing: a read of ``STARTED`` as it counts, a number for "within a few cycles of a query's start", and whether a mask write is in the load copy before its acknowledge.
      - Low
      - As proposed. The interface adds the ``STARTED`` row (before or after, order free) and gives the window in ``clk`` edges at the partition pins against the edge *r* at which ``root_seq`` changes: applies at *e* <= *r* - 4, not at *e* >= *r* - 2, order free at *r* - 3. The ``clk`` half acknowledges a partition write only after ``preg_rvalid``, by which the word is written.
-     - ``+test=mask_order`` sweeping a mask write across every edge from *r* - 6 to *r* + 2
+     - ``+test=mask_order`` sweeping a mask write across a query's start, and the drop's assertion check, which holds every running copy to the window at the partition's pins. Its runs of the sweep at two phases of ``cfg_clk`` and at a 1.0 ns ``clk`` put a write at every edge from *r* - 6 to *r* + 2 (run record 091)
    * - D9
      - "The second and third conditions apply to allowed blocks only" did not say allowed by which query. A block masked in one query and allowed in the next must still have been appended from its first token.
      - Low
