@@ -48,8 +48,8 @@ capped at one simulation thread. A run passes when the simulator ends with statu
 assertion message is printed, the last bench line is ``BENCH PASS`` and the
 checker's summary counts at least one attempt of every assertion. The three
 sweeps together must put a word-changing write at every offset from *r* - 6
-to *r* + 2. Every run passed, in 16 s of wall time (8 s for the faults
-below):
+to *r* + 2. Every run passed, in 16 to 19 s of wall time over three repeats
+(11 s for the seven faults below):
 
 .. code-block:: text
 
