@@ -320,3 +320,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - 0 router, 0 deck beyond stock
      - 9,666, 6,992; drop 10,182, 6,770
+   * - `091 <091_drop_assertions.rst>`_
+     - both, final drop
+     - f97aa84
+     - RTL, the drop's twelve bench runs and three sweeps with assertions bound inside; all pass, seven planted faults fail
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
