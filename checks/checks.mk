@@ -350,3 +350,14 @@ check-vt-share-fault:
 	@tclsh tests/cases/vt_share_fault.tcl $(CHECKS_DIR)/vt_share_fault.v
 	@$(call expect_failure,$(CHECKS_DIR)/vt_share_fault.log,\
 	    tclsh checks/vt_share.tcl $(CHECKS_DIR)/vt_share_fault.v $(VT_SLVT_LIMIT),'FAIL  SLVT share' 'FAIL  RVT and SRAM cells')
+
+# Formal proofs that the mutant survivors change no output. Status 1 means a
+# survivor differs, a proof crashed or the caught mutant gave no
+# counterexample; status 2 means some survivor is only bounded or undecided.
+MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
+
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR) python3 checks/mutant_proofs.py 2>&1 | tee $(MUTANT_PROOF_DIR)/results.txt; \
+	exit $${PIPESTATUS[0]}
