@@ -28,6 +28,13 @@ FETCH_SCORER_CUT = ["bounds_store", "bound_scorer", "bound_table", "partition_ct
 HEAP_CUT = ["topk_heap", "clock_gate*u_gate_heap", "fakeram_256x128"]
 SRAM_CUT = ["fakeram_256x128"]
 
+# Names of the heap's score and block nets in the partition and the units
+# they enter, which differ between the copies by construction
+HEAP_NETS = ["heap_root_score", "heap_top_score", "heap_top_block", "u_table.root_score",
+             "u_fetch.root_score"]
+HEAP_NETS += [f"u_table.g_compare[{k}].u_compare.root_score" for k in range(8)]
+HEAP_NETS += [f"u_fetch.u_{unit}_compare.root_score" for unit in ("cand", "req", "arrive", "head")]
+
 # Scopes: how the two copies are put side by side and what is compared
 SCOPES = {
     # The heap with its outputs read through their valid bits, as the partition reads them
@@ -45,7 +52,7 @@ SCOPES = {
     # Both copies have the same registers, so equivalence proves it register by register.
     # The heap's own output nets are the one difference and are left unmatched.
     "partition_heap_reads": {"kind": "cut", "top": "idx_partition", "cut": HEAP_CUT, "tie": {},
-                             "engine": "equiv", "unmatched": ["heap_root_score", "heap_top_score", "heap_top_block"]},
+                             "engine": "equiv", "unmatched": HEAP_NETS},
 }
 
 # Name, revision, scope, expected outcome ("equal" for a survivor, "differs"
