@@ -1,0 +1,150 @@
+092: formal proofs of the mutant survivors
+=========================================
+
+Run 084's mutant check left eight survivors, and run 090 argued for each that
+no allowed input makes it visible. Sign-off's own proofs had run out of time
+on whole levels, so we tried again at smaller scopes with Yosys (read_slang)
+and abc. ``make check-mutant-proofs`` applies each patch in
+``tests/cases/mutants`` to a copy of the RTL, builds a miter of the mutant
+and the RTL at the scope below, and runs abc's PDR for up to 900 s. When PDR
+is undecided it runs BMC for up to 300 s and reports the depth reached.
+Every register of both copies starts at zero, as in sign-off's own mutant
+proof, and all inputs are free unless an assumption is listed. Clock gates
+are the testbench's behavioural ICG model, which Yosys turns into clock
+enables.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 26 12 10 18
+
+   * - Mutant
+     - Scope
+     - Assumptions
+     - Engine
+     - Time
+     - Result
+   * - 7, 93, 106
+     - ``topk_heap``, outputs read through their valid bits
+     - none
+     - abc PDR
+     - 40 s, 40 s, 57 s
+     - PROVED
+   * - (heap reads)
+     - ``idx_partition``, heap and SRAMs cut out
+     - none
+     - Yosys equiv_simple, equiv_induct
+     - 177 s
+     - PROVED
+   * - 21 (top)
+     - ``slice_regs``
+     - A and B below
+     - abc PDR
+     - 1 s
+     - PROVED
+   * - 99, 105
+     - ``idx_partition``, every unit but key fetch and exact scorer cut out
+     - none
+     - abc PDR, BMC
+     - 1,238 s, 1,236 s
+     - BOUNDED 12
+   * - 104 (top), 107 (drop's top)
+     - ``idx_partition`` of each revision, SRAMs cut out
+     - C below
+     - abc PDR, BMC
+     - 1,357 s, 1,381 s
+     - BOUNDED 12, BOUNDED 10
+   * - 103, caught by the testbench
+     - ``topk_heap``, as for 7
+     - none
+     - abc BMC
+     - 51 s
+     - FAILED, counterexample of 4 cycles
+
+The whole target took 1,788 s of wall time with four proofs at a time, and
+exited with status 2 because five entries were not proved. The heap-reads
+proof was undecided in that run, because the root score's copies inside the
+bound table and key fetch were matched as if they had to be equal. With those
+nets left unmatched it proved in a second run of that entry, 21 and 103
+alone (178 s, status 0).
+
+Heap mutants
+------------
+
+The heap's outputs are compared as the partition uses them: each valid bit,
+and each score or block index where its valid bit is set. The miter also
+asserts, entry by entry, that the valid bits agree and that a valid entry's
+score and block agree, which makes the comparison inductive. These relations
+are proved along with the outputs, and a failure counts only when BMC then
+finds the outputs themselves differing. The second proof shows that the
+partition depends on the heap only through those values. It compares the
+partition with a copy whose heap score and block outputs are forced to zero
+while invalid, with the heap cut out so that both copies see the same heap
+outputs, and proves every register and output equal. Together these prove 7,
+93 and 106 at the partition's pins.
+
+The caught mutant 103 sets entry 29's valid bit in every reset cycle. PDR
+refutes the entry relations at once, and BMC on the outputs alone finds the
+heap's masked outputs differing after 4 cycles, so the check sees a mutant of
+the same kind as the survivors.
+
+Mutant 21
+---------
+
+At ``slice_regs`` alone, with free inputs, mutant 21 differs after 4 cycles
+(an answer from partition 0 with no access open). Two assumptions close it:
+
+A. A partition raises ``preg_rvalid`` only three ``clk`` edges after a
+   ``preg_valid`` pulse (interface document, section Partition ports). The
+   top connects ``slice_regs`` to the partitions' pins directly, so an answer
+   reaches ``slice_regs`` three cycles after its access.
+
+B. A reset lasts at least 64 cycles (specification, section Minimum reset
+   lengths). An access cut by a reset is then answered while ``slice_regs``
+   is still held in reset.
+
+Neither assumption was checked in this run. A holds in the partition's RTL
+by its three flops from ``preg_valid`` to ``preg_rvalid``, which we read but
+did not prove. B is the testbench's reset length. With the assumptions in
+place, a hand-made change that inverts the returned read data is still
+found (6 cycles), so the assumptions do not hide the answers.
+
+Not proved
+----------
+
+Mutants 99 and 105 need the read sequencer's and the key buffer's state at
+once. PDR on that scope (6,852 and 7,634 flops after merging equal
+registers) reached frame 22 and frame 4 in 900 s, and BMC reached 12 cycles.
+That bound says little, since mutant 99 can only matter at a block's last
+token, which needs 16 beats of reads (at least 128 cycles).
+
+For 104 and 107 the bound table's pass must find no candidate during the
+scan, which only a threshold can cause. Assumption C ties ``thr_valid`` low.
+The specification's sections Global threshold and Heap give a root only to
+a full heap, and Throughput gives 128 cycles a block, so no threshold of the
+running query can arrive within 4,096 cycles of its start. That is a
+consequence of the specification rather than a rule it states, and no
+assertion checks it. With 27,602 and 28,469 flops, PDR reached frames 23 and
+25 and BMC 12 and 10 cycles, against a scan of up to 1,024 cycles. These two
+stay reasoning only (run 090), as do 99 and 105.
+
+Limits of what was proved
+-------------------------
+
+- Both copies start from zeros. A start from another common state was not
+  proved, except by the heap-reads equivalence, which holds from any common
+  state.
+- A cut unit's outputs are free and shared by both copies, and its inputs
+  are compared. A bound at such a scope therefore covers behaviour the unit
+  never gives, and a counterexample there need not show at the partition's
+  pins.
+- Each patch was written from the change that sign-off's mutated netlist of
+  run 084 shows. The patches were not proved equal to that netlist.
+  ``top_104`` changes every partition's bounds store, where sign-off's
+  mutant changes partition 4's alone. At the partition scope, where it is
+  used, the two are the same.
+- The drop's partition has survivors of its own (9, 93, 99 and 106 in run
+  084), which this check does not include. The drop leaves the heap and the
+  exact scorer unchanged.
