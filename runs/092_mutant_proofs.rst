@@ -70,6 +70,26 @@ bound table and key fetch were matched as if they had to be equal. With those
 nets left unmatched it proved in a second run of that entry, 21 and 103
 alone (178 s, status 0).
 
+After that fix the whole target ran again on commit 5174784, four proofs at a
+time beside a sign-off run, in 1,672 s, and exited with status 2:
+
+.. code-block:: text
+
+   partition_7      heap                     PROVED           59s  abc pdr
+   partition_93     heap                     PROVED           59s  abc pdr
+   partition_106    heap                     PROVED           72s  abc pdr
+   heap_reads       partition_heap_reads     PROVED          187s  Yosys equiv_simple and equiv_induct
+   partition_99     fetch_scorer             BOUNDED 12     1253s  abc pdr undecided after 900 s, bmc3
+   partition_105    fetch_scorer             BOUNDED 12     1251s  abc pdr undecided after 900 s, bmc3
+   top_21           slice_regs               PROVED            1s  abc pdr
+   top_104          partition_no_threshold   BOUNDED 11     1433s  abc pdr undecided after 900 s, bmc3
+   drop_107         partition_no_threshold   BOUNDED 10     1484s  abc pdr undecided after 900 s, bmc3
+   partition_103    heap                     FAILED           73s  abc bmc3 on the outputs, counterexample of 4 cycles  (caught by the testbench, must fail)
+   not proved: partition_99 partition_105 top_104 drop_107
+
+The bounded depths follow from a time limit, so they move by a cycle with
+the machine's load (104 reached 12 cycles in the first run and 11 here).
+
 Heap mutants
 ------------
 
