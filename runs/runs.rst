@@ -340,3 +340,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - not run
      - not read
+   * - `093 <093_release_1_1.rst>`_
+     - both, both revisions
+     - 2c1e90f
+     - release 1.1: clean checkout, make signoff; partitions PASS, tops OPEN (port skew, sign-off's mean); figures equal run 084's
+     - partition +173.0, top +60.3; drop +150.8, +60.1
+     - 0
+     - partition +9.3, top +2.1; drop +9.3, +3.2
+     - not read
+     - 0 router, 0 deck beyond stock
+     - 9,666, 6,992; drop 10,182, 6,770
