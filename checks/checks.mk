@@ -354,10 +354,12 @@ check-vt-share-fault:
 # Formal proofs that the mutant survivors change no output. Status 1 means a
 # survivor differs, a proof crashed or the caught mutant gave no
 # counterexample; status 2 means some survivor is only bounded or undecided.
+# make drop-check-mutant-proofs runs the drop partition's survivors.
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
 
 .PHONY: check-mutant-proofs
 check-mutant-proofs:
 	@mkdir -p $(MUTANT_PROOF_DIR)
-	@MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR) python3 checks/mutant_proofs.py 2>&1 | tee $(MUTANT_PROOF_DIR)/results.txt; \
+	@MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR) MUTANT_PROOF_REVISION=$(REVISION) \
+	    python3 checks/mutant_proofs.py 2>&1 | tee $(MUTANT_PROOF_DIR)/results.txt; \
 	exit $${PIPESTATUS[0]}

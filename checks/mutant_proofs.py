@@ -57,18 +57,36 @@ SCOPES = {
 
 # Name, revision, scope, expected outcome ("equal" for a survivor, "differs"
 # for a mutant that the testbench catches, which must give a counterexample)
-MUTANTS = [
-    ("partition_7", "base", "heap", "equal"),
-    ("partition_93", "base", "heap", "equal"),
-    ("partition_106", "base", "heap", "equal"),
-    ("heap_reads", "base", "partition_heap_reads", "equal"),
-    ("partition_99", "base", "fetch_scorer", "equal"),
-    ("partition_105", "base", "fetch_scorer", "equal"),
-    ("top_21", "base", "slice_regs", "equal"),
-    ("top_104", "base", "partition_no_threshold", "equal"),
-    ("drop_107", "drop", "partition_no_threshold", "equal"),
-    ("partition_103", "base", "heap", "differs"),
-]
+# and the patch in tests/cases/mutants, by default the one of the same name
+MUTANTS = {
+    "base": [
+        ("partition_7", "base", "heap", "equal", None),
+        ("partition_93", "base", "heap", "equal", None),
+        ("partition_106", "base", "heap", "equal", None),
+        ("heap_reads", "base", "partition_heap_reads", "equal", None),
+        ("partition_99", "base", "fetch_scorer", "equal", None),
+        ("partition_105", "base", "fetch_scorer", "equal", None),
+        ("top_21", "base", "slice_regs", "equal", None),
+        ("top_104", "base", "partition_no_threshold", "equal", None),
+        ("drop_107", "drop", "partition_no_threshold", "equal", None),
+        ("partition_103", "base", "heap", "differs", None),
+    ],
+    # The drop's partition draw. Its mutated netlist makes exactly the changes
+    # of the base's 7, 93, 106, 99 and 103 in the heap and the exact scorer,
+    # which the drop leaves as they are, so those patches serve.
+    "drop": [
+        ("partition_9", "drop", "heap", "equal", "partition_7"),
+        ("partition_93", "drop", "heap", "equal", "partition_93"),
+        ("partition_106", "drop", "heap", "equal", "partition_106"),
+        ("heap_reads", "drop", "partition_heap_reads", "equal", None),
+        ("partition_99", "drop", "fetch_scorer", "equal", "partition_99"),
+        ("partition_104", "drop", "heap", "differs", "partition_103"),
+    ],
+}
+
+# The tree's own revision. make drop-check-mutant-proofs runs this script in
+# the drop's patched copy, where the drop's patches are already applied.
+REVISION = os.environ.get("MUTANT_PROOF_REVISION", "base")
 
 
 def partition_files():
@@ -181,15 +199,19 @@ def build_miter(work, label):
         raise RuntimeError(f"the miter did not build (see {os.path.relpath(work, ROOT)}/{label}.log)")
 
 
-def prove(name, revision, scope_name, expected):
+def prove(name, revision, scope_name, expected, patch):
     start = time.time()
     work = os.path.join(BUILD, name)
     os.makedirs(work, exist_ok=True)
     scope = SCOPES[scope_name]
-    mutant_patch = os.path.join(CASES, name + ".patch")
+    mutant_patch = os.path.join(CASES, (patch or name) + ".patch")
     if name == "heap_reads":
         mutant_patch = os.path.join(HARNESS, "heap_reads_masked.patch")
-    base_patches = [os.path.join(ROOT, patch) for patch in DROP_PATCHES] if revision == "drop" else []
+    if revision != REVISION and not (revision == "drop" and REVISION == "base"):
+        raise RuntimeError(f"a {revision} mutant cannot run in a {REVISION} tree")
+    base_patches = []
+    if revision != REVISION:
+        base_patches = [os.path.join(ROOT, drop_patch) for drop_patch in DROP_PATCHES]
     gold = os.path.join(work, "gold")
     gate = os.path.join(work, "gate")
     copy_tree(gold, base_patches)
@@ -264,9 +286,12 @@ def prove(name, revision, scope_name, expected):
 
 
 def main():
+    if REVISION not in MUTANTS:
+        print(f"unknown revision: {REVISION}")
+        return 1
     chosen = os.environ.get("MUTANTS", "").split()
-    jobs = [mutant for mutant in MUTANTS if not chosen or mutant[0] in chosen]
-    unknown = set(chosen) - {mutant[0] for mutant in MUTANTS}
+    jobs = [mutant for mutant in MUTANTS[REVISION] if not chosen or mutant[0] in chosen]
+    unknown = set(chosen) - {mutant[0] for mutant in MUTANTS[REVISION]}
     if unknown:
         print(f"unknown mutant: {' '.join(sorted(unknown))}")
         return 1
@@ -289,7 +314,7 @@ def main():
     status = 0
     undecided = []
     print(f"{'Mutant':<16} {'Scope':<24} {'Result':<12} {'Time':>7}  Engine")
-    for name, revision, scope, expected in jobs:
+    for name, revision, scope, expected, patch in jobs:
         verdict, detail, seconds = results[name]
         note = ""
         if expected == "differs":
