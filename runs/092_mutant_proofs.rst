@@ -1,5 +1,5 @@
 092: formal proofs of the mutant survivors
-=========================================
+==========================================
 
 Run 084's mutant check left eight survivors, and run 090 argued for each that
 no allowed input makes it visible. Sign-off's own proofs had run out of time
@@ -165,6 +165,76 @@ Limits of what was proved
   ``top_104`` changes every partition's bounds store, where sign-off's
   mutant changes partition 4's alone. At the partition scope, where it is
   used, the two are the same.
-- The drop's partition has survivors of its own (9, 93, 99 and 106 in run
-  084), which this check does not include. The drop leaves the heap and the
-  exact scorer unchanged.
+- The drop's partition survivors 9, 93, 99 and 106 run in their own target
+  (section Final drop below), where 99 is only bounded.
+
+Final drop
+----------
+
+Sign-off's mutant check of the drop's partition in run 084 left four
+survivors, 9, 93, 99 and 106. We read them in that run's mutated partition
+netlist. Mutant 9 loads the inserted score into
+``entry_score[25]`` in a cycle of ``rst`` or ``clear``, 106 loads the
+inserted block into ``entry_block[7]``, 93 no longer holds off the insert
+write of ``entry_score[9]`` in such a cycle, and 99 loads ``block_id`` while
+``e4_valid`` is low. These are the changes of the base's 7, 106, 93 and 99,
+in a heap and an exact scorer that the drop does not change, so the check
+uses the same patches. The drop's draw also has a caught mutant of the same
+kind, 104 (``entry_valid[29]`` set in every reset cycle, caught by
+``+test=reset_append``), which is the base's 103.
+
+``make drop-check-mutant-proofs`` makes the drop's patched copy of the tree
+(``make drop-src``) and runs the check there on the drop's RTL. The heap
+mutants are proved at ``topk_heap`` as for the base, the heap-reads
+equivalence is proved on the drop's ``idx_partition`` with its heap and SRAMs
+cut out, and 99 runs at the drop partition's key fetch and exact scorer. It
+ran once in full on commit 1e704b3, four proofs at a time on an otherwise idle
+machine, in 1,281 s of wall time, and exited with status 2:
+
+.. code-block:: text
+
+   partition_9      heap                     PROVED           41s  abc pdr
+   partition_93     heap                     PROVED           41s  abc pdr
+   partition_106    heap                     PROVED           54s  abc pdr
+   heap_reads       partition_heap_reads     PROVED          193s  Yosys equiv_simple and equiv_induct
+   partition_99     fetch_scorer             BOUNDED 11     1239s  abc pdr undecided after 900 s, bmc3
+   partition_104    heap                     FAILED           46s  abc bmc3 on the outputs, counterexample of 4 cycles  (caught by the testbench, must fail)
+   not proved: partition_99
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - Mutant (drop)
+     - Scope
+     - Time
+     - Result
+   * - 9, 93, 106
+     - ``topk_heap``, outputs read through their valid bits
+     - 41 s, 41 s, 54 s
+     - PROVED
+   * - (heap reads)
+     - the drop's ``idx_partition``, heap and SRAMs cut out
+     - 193 s
+     - PROVED (43,471 equivalence cells)
+   * - 99
+     - the drop's ``idx_partition``, every unit but key fetch and exact scorer cut out
+     - 1,239 s
+     - BOUNDED 11
+   * - 104, caught by the testbench
+     - ``topk_heap``, as for 9
+     - 46 s
+     - FAILED, counterexample of 4 cycles
+
+The heap proofs and the heap-reads equivalence together prove 9, 93 and 106
+at the drop partition's pins, from a common all-zero start, as for the base.
+Mutant 99 is not proved. Its miter has 6,852 flops after merging equal
+registers, PDR reached frame 29 in 900 s and BMC reached 11 cycles in 300 s,
+far short of the 128 cycles that a block's last token needs. Run 090's
+reasoning for 99 was written for the base. The drop leaves the exact scorer
+as it is but changes the key fetch's request stage, which takes the
+protected blocks at a query's start, and that reasoning was not redone for
+the drop's key fetch. The caught
+mutant 104 gives its counterexample, so the drop's target is seen to fail on
+a bad input. The patches were not proved equal to run 084's mutated netlist,
+and the drop's top survivor 107 stays in the base's target.
