@@ -332,8 +332,8 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
    * - `092 <092_mutant_proofs.rst>`_
      - both
-     - 71413b1
-     - RTL, formal proofs of run 084's survivors: 7, 93, 106 and 21 proved, 99, 105, 104 and 107 bounded, caught 103 refuted
+     - 71413b1, 1e704b3
+     - RTL, formal proofs of run 084's survivors: 7, 93, 106 and 21 proved, 99, 105, 104 and 107 bounded, caught 103 refuted; drop partition: 9, 93, 106 proved, 99 bounded, caught 104 refuted
      - not run
      - not run
      - not run
