@@ -236,3 +236,54 @@ specification's list of RTL changes by module includes all of them.
      - Low
      - As proposed. The counted 4% is the expected figure against the limit, and 8% stays the floorplan's bound. The drop's IR drop is taken from its own routed run.
      - The drop's first synthesis and routed run records, IR check
+
+Review of the intake's lockup latches
+=====================================
+
+The plan for release 1.2, which moves the projection intake's crossing from
+the early clock branch into the balanced tree onto lockup latches, was
+reviewed against the interface document's section Projection unit and the
+specification's sections on clocks, scan, resets and budgets before the RTL
+was written. The review read the plan, the intake's RTL of release 1.1, the
+top's flow settings and constraints, and the kit's latch tables. It ran a
+simulation that compared the new intake with release 1.1's over 20,000 random
+cycles with random resets, and every output agreed at each sampling edge. It
+did not run the layout flow, static timing or sign-off. Same-cycle use of
+``proj_ready``, back-pressure, reset and scan showed no fault: the early logic
+that decides ``proj_ready`` and the load enables is unchanged, and the
+latches are not scan cells. The findings below change the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - L1
+     - Hold at the balanced capture is thin at the slow corner. The latch opens half a period after the early edge (117 + 588 ps), which is about when the balanced tree clocks the command registers, so the margin there is the latch's own clock-to-output less uncertainty and derate. The latch's own hold at the early edge is also short, against the head flop's clock-to-output.
+     - High
+     - Each latch hangs on the early branch's leaves beside its flop, the hold-budget table derives both margins, and the timer's figures replace the plan's estimate.
+     - Sign-off's hold items at SS, TT and FF in ``func`` and ``shift``, and the worst latch paths in run record 094
+   * - L2
+     - Sign-off's timer counts the latches among the clock's sinks when it finds the mean clock arrival, and the place-and-route tool counts flip-flops only. The two picks of the port reference register then lie about 14 ps apart at FF, and sign-off would see hold misses on inputs that the flow had met. The latches also pull sign-off's mean ahead.
+     - High
+     - The top's hold ECO takes the reference register that the open timer, which sign-off uses, picks on the routed layout. The port-skew figures are reported before and after.
+     - Sign-off's hold items on the input paths, the route stage's reference log, and the port-skew figures in run record 094
+   * - L3
+     - The change is not confined to the intake's RTL. The flow's list of early cells must take the latches and leave the stamp and command registers, and the sign-off configurations must name the early registers and allow the latches. Otherwise a latch on the balanced tree would pass the new head straight through.
+     - High
+     - The flow settings, both sign-off configurations and the specification change with the RTL.
+     - The clock-tree log (830 sinks on the early branch), sign-off's structure and hold items
+   * - L4
+     - No zero-delay simulation can show a latch of the wrong transparency, and the dispatch decision now exists twice.
+     - Medium
+     - Bound assertions hold the two dispatch copies equal and each latch equal to its flop at every edge outside reset. The latch's transparency is left to static timing.
+     - The intake assertion check (``make check-intake-assertions``), which two planted faults fail, and sign-off's hold items
+   * - L5
+     - The slow-corner margin depends on the high phase of ``clk``, and in a capture cycle of a test the high phase must be longer than the two trees' difference (about 0.5 ns), or the balanced registers take the new head.
+     - Low
+     - The interface document states both conditions on the ``clk`` waveform.
+     - Timing in ``func`` and ``shift``. No run varies the duty cycle
