@@ -3,7 +3,8 @@
 // dispatched into the spine registers that broadcast it to all partitions.
 // The dispatcher holds four command credits per partition, lets a query go
 // only when no query or result drain is open, and holds ready low while a
-// query runs.
+// query runs. The capture and ready flops sit on an early clock branch, and
+// everything they pass to the balanced tree goes through lockup latches.
 module proj_intake (
   input  logic           clk,
   input  logic           rst,
@@ -66,15 +67,23 @@ module proj_intake (
   logic [17:0]    cmd_index_q;
   logic [255:0]   cmd_data_q;
 
-  logic           dispatch_append;
-  logic           dispatch_query;
-  logic           dispatch;
+  logic           lockup_head_valid;
+  logic           lockup_skid_valid;
+  logic           lockup_kind;
+  logic [17:0]    lockup_index;
+  logic [255:0]   lockup_data;
+
+  logic           early_dispatch_query;
+  logic           early_dispatch;
   logic           head_free;
   logic           skid_valid_next;
   logic           running_next;
+  logic           early_running;
 
-  // dispatch decision
-  assign head_part = head_index_q[8:6];
+  logic           dispatch_append;
+  logic           dispatch_query;
+  logic           dispatch;
+  logic           stamp_head_free;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -82,10 +91,33 @@ module proj_intake (
     end
   end
 
-  assign dispatch_append = head_valid_q & ~head_kind_q & ~running_q & parts_ready & credit_free[head_part];
-  assign dispatch_query  = head_valid_q & head_kind_q & ~running_q & ~drain_open_q & parts_ready & (&credit_free);
+  // Lockup latches
+  // The head and skid flops run on the early branch, several hundred ps
+  // ahead of the balanced tree. These latches open half a period after the
+  // early edge, so a balanced flop always samples the head as it was after
+  // the previous edge and its hold check needs no delay cells.
+  always_latch begin
+    if (!clk) begin
+      lockup_head_valid = head_valid_q;
+      lockup_skid_valid = skid_valid_q;
+      lockup_kind       = head_kind_q;
+      lockup_index      = head_index_q;
+      lockup_data       = head_data_q;
+    end
+  end
+
+  // Dispatch, early copy for the intake's own enables and ready
+  assign early_dispatch_query = head_valid_q & head_kind_q & ~running_q & ~drain_open_q & parts_ready & (&credit_free);
+  assign early_dispatch       = early_dispatch_query
+                              | (head_valid_q & ~head_kind_q & ~running_q & parts_ready & credit_free[head_index_q[8:6]]);
+  assign head_free            = ~head_valid_q | early_dispatch;
+
+  // Dispatch, balanced copy from the latches
+  assign head_part       = lockup_index[8:6];
+  assign dispatch_append = lockup_head_valid & ~lockup_kind & ~running_q & parts_ready & credit_free[head_part];
+  assign dispatch_query  = lockup_head_valid & lockup_kind & ~running_q & ~drain_open_q & parts_ready & (&credit_free);
   assign dispatch        = dispatch_append | dispatch_query;
-  assign head_free       = ~head_valid_q | dispatch;
+  assign stamp_head_free = ~lockup_head_valid | dispatch;
 
   // Ready is computed from this cycle's transfer, so the skid entry can
   // never be overrun. The internal accept uses the ungated ready because
@@ -93,6 +125,7 @@ module proj_intake (
   assign accept          = proj_valid & ready_q;
   assign skid_valid_next = ~head_free & (skid_valid_q | accept);
   assign running_next    = (running_q & ~result_done) | dispatch_query;
+  assign early_running   = (running_q & ~result_done) | early_dispatch_query;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,7 +133,7 @@ module proj_intake (
       head_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      ready_q      <= ~skid_valid_next & ~running_next;
+      ready_q      <= ~skid_valid_next & ~early_running;
       skid_valid_q <= skid_valid_next;
       if (head_free) begin
         head_valid_q <= skid_valid_q | accept;
@@ -114,12 +147,20 @@ module proj_intake (
       head_kind_q  <= skid_valid_q ? skid_kind_q : proj_kind;
       head_index_q <= skid_valid_q ? skid_index_q : proj_index;
       head_data_q  <= skid_valid_q ? skid_data_q : proj_data;
-      head_stamp_q <= skid_valid_q ? skid_stamp_q : cycle_count;
     end
     if (!skid_valid_q) begin
       skid_kind_q  <= proj_kind;
       skid_index_q <= proj_index;
       skid_data_q  <= proj_data;
+    end
+  end
+
+  // arrival stamps, on the balanced tree
+  always_ff @(posedge clk) begin
+    if (stamp_head_free) begin
+      head_stamp_q <= lockup_skid_valid ? skid_stamp_q : cycle_count;
+    end
+    if (!lockup_skid_valid) begin
       skid_stamp_q <= cycle_count;
     end
   end
@@ -175,9 +216,9 @@ module proj_intake (
 
   always_ff @(posedge clk) begin
     if (dispatch) begin
-      cmd_kind_q  <= head_kind_q;
-      cmd_index_q <= head_index_q;
-      cmd_data_q  <= head_data_q;
+      cmd_kind_q  <= lockup_kind;
+      cmd_index_q <= lockup_index;
+      cmd_data_q  <= lockup_data;
     end
   end
 
@@ -189,6 +230,6 @@ module proj_intake (
   assign cmd_seq       = seq_q;
   assign query_running = running_q;
   assign query_stamp   = stamp_q;
-  assign intake_busy   = head_valid_q | skid_valid_q;
+  assign intake_busy   = lockup_head_valid | lockup_skid_valid;
 
 endmodule

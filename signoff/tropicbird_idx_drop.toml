@@ -60,9 +60,15 @@ names = ["res_data[11]", "res_data[12]", "res_data[13]", "res_data[14]", "res_da
 reason = "bits 15 to 11 of a result word are zero, as the interface document's result format defines them"
 
 [[timing.offset]]
-name = ["u_proj_intake.ready_q*", "u_proj_intake.skid_*", "u_proj_intake.head_*",
-        "u_proj_intake.cmd_valid_q*", "u_proj_intake.cmd_kind_q*", "u_proj_intake.cmd_index_q*"]
-reason = "the projection capture flops and the proj_ready flop hang on an early branch of the clk tree near the pin, so that proj_ready meets its pin budget and the capture flops meet hold against the pin"
+name = ["u_proj_intake.ready_q*", "u_proj_intake.head_valid_q*", "u_proj_intake.skid_valid_q*",
+        "u_proj_intake.head_kind_q*", "u_proj_intake.head_index_q*", "u_proj_intake.head_data_q*",
+        "u_proj_intake.skid_kind_q*", "u_proj_intake.skid_index_q*", "u_proj_intake.skid_data_q*"]
+reason = "the projection capture flops and the proj_ready flop with the two valid flops that decide it hang on an early branch of the clk tree near the pin, so that proj_ready meets its pin budget and the capture flops meet hold against the pin"
+
+[[allow]]
+what = "latch"
+names = ["u_proj_intake.lockup_*"]
+reason = "lockup latches on the early clock branch pass the projection intake's head to the balanced tree half a period after the early edge, so that the crossing meets hold without delay cells"
 
 # Crossings between clk and cfg_clk
 [[crossing]]
