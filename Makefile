@@ -114,6 +114,10 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
 $(1)-synth: $(BUILD)/$(1)/synth.v
 endef
 
+# The top's hold ECO reads the port reference that the rule below finds
+tropicbird_idx_eco_INPUTS := $(BUILD)/tropicbird_idx/route_reference.tcl
+tropicbird_idx_eco_ENV    := PORT_REFERENCE=$(BUILD)/tropicbird_idx/route_reference.tcl
+
 # Layout stages: $(1) level, $(2) stage, $(3) stage before, $(4) database
 # of the stage when it is not named after it
 stage_db = $(BUILD)/$(1)/$(if $(2),$(2),$(3)).odb
@@ -123,7 +127,7 @@ $(call stamp_rule,$(1),$(2),$(call stage_script,$(1),$(2)) flow/$(1).tcl $(FLOW_
 
 $(call stage_db,$(1),$(4),$(2)): $(BUILD)/$(1)/stamps/$(2) | $(BUILD)/$(1)/$(if $(filter synth,$(3)),synth.v,$(3).odb)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	$(call stage_env,$(1)) $$(call place_and_route,$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/logs/$(2).log)
+	$(call stage_env,$(1)) $($(1)_$(2)_ENV) $$(call place_and_route,$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/logs/$(2).log)
 
 $(1)-$(2): $(call stage_db,$(1),$(4),$(2))
 endef
@@ -149,6 +153,12 @@ $(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(2).odb flow/extract.tcl
 endef
 $(foreach level,$(LEVELS),$(foreach stage,route eco,$(eval $(call extract_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/eco.odb: $(BUILD)/$(level)/route.spef))
+
+# The top's hold ECO counts its port delays from the reference register that
+# sign-off's timer picks on the routed layout, which the open timer finds.
+$(BUILD)/tropicbird_idx/route_reference.tcl: $(BUILD)/tropicbird_idx/route.spef flow/port_reference.tcl constraints/tropicbird_idx.sdc
+	$(call stage_env,tropicbird_idx) REFERENCE_STAGE=route openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    flow/port_reference.tcl > $(BUILD)/tropicbird_idx/logs/route_reference.log 2>&1
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.odb: $(BUILD)/$(level)/eco.spef))
 
 # GDS: the routed DEF with the kit's cells and the macros' layouts

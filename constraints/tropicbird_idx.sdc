@@ -80,6 +80,17 @@ source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
 set on_cfg [at_mean_arrival cfg_clk]
 
+# The layout's hold ECO counts from the register that sign-off's timer
+# picks, which it is given in the file named by PORT_REFERENCE.
+if {[info exists ::env(PORT_REFERENCE)]} {
+    source $::env(PORT_REFERENCE)
+}
+foreach {name clock} {on_clk clk on_cfg cfg_clk} {
+    if {[info exists ::port_reference($clock)]} {
+        set $name [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+    }
+}
+
 set projection_in [get_ports {proj_valid proj_kind proj_index* proj_data*}]
 set projection_out [get_ports proj_ready]
 set fabric_in [get_ports {mem_req_ready mem_key_valid mem_key_data*}]

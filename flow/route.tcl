@@ -23,10 +23,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
+# A level whose global routes misjudge hold by tens of ps repairs there only
+# to global_route_hold_margin, and leaves the rest to the extracted repairs.
+set route_hold_margin [expr {[info exists global_route_hold_margin] ? $global_route_hold_margin : $hold_margin}]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
 global_route -start_incremental
 detailed_placement

@@ -87,21 +87,22 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* ICG*}
 set place_density 0.60
-# Every repair keeps 40 ps of setup slack, hold repair included. Without it,
-# hold repair pads the command registers' D pins behind their load-enable
-# mux, on the path from the early branch, and spends the whole slack of the
-# credit path that shares those pins.
+# Every repair keeps 40 ps of setup slack, hold repair included, so that a
+# delay cell on a pin that a short and a long path share cannot spend the
+# long path's slack.
 set setup_margin 40
 
-# The projection intake's capture flops and the proj_ready flop stay within
-# 40 um of the west pins, under the early clock branch, with the command
-# flops that copy the capture flops' kind, index and valid bits. The state
-# that decides proj_ready stays on the balanced tree, because it also feeds
-# the dispatch to the partitions. Its paths into ready_q lose the difference
-# in insertion delay, and are short.
+# The projection intake's capture flops, the proj_ready flop and the two
+# valid flops that decide it stay within 40 um of the west pins, under the
+# early clock branch, with the lockup latches that pass the head to the
+# balanced tree. The rest of the intake is on the balanced tree. Its paths
+# into ready_q and the load enables lose the difference in insertion delay,
+# and are short.
 set early_cells {
-    u_proj_intake.ready_q* u_proj_intake.skid_* u_proj_intake.head_*
-    u_proj_intake.cmd_valid_q* u_proj_intake.cmd_kind_q* u_proj_intake.cmd_index_q*
+    u_proj_intake.ready_q* u_proj_intake.head_valid_q* u_proj_intake.skid_valid_q*
+    u_proj_intake.head_kind_q* u_proj_intake.head_index_q* u_proj_intake.head_data_q*
+    u_proj_intake.skid_kind_q* u_proj_intake.skid_index_q* u_proj_intake.skid_data_q*
+    u_proj_intake.lockup_*
 }
 set place_regions [list [list proj_intake {1.08 189.0 41.0 261.0} $early_cells]]
 
@@ -119,12 +120,16 @@ set clock_port clk
 set clock_late_pins {}
 set clock_late_levels 0
 set clock_early_cells $early_cells
-set clock_early_group 48
+set clock_early_group 56
 set clock_early_buffer BUFx16f_ASAP7_75t_L
 # Hold is repaired on the global routes, to zero slack, and again in the ECO
 # stage on sign-off's own extraction, as in the partition.
 set cts_hold_repair 0
 set hold_margin 0
+# On the global routes the key stream's inputs and the command registers read
+# 40 to 80 ps short of the hold that extraction gives them, so repair there
+# stops 50 ps short.
+set global_route_hold_margin -50
 # The platform's delay cells are barred with its other weak cells. Only hold
 # repair takes them, because for the same delay they need about half the area
 # of a chain of BUFx2.
@@ -135,8 +140,10 @@ set report_ports proj_ready
 # Routing
 set route_adjustments {{M2-M7 0.25}}
 # Estimates on the global routes read the spine's long key wires 60 to 80 ps
-# worse than extraction does after detailed routing
-set route_slack_limit 100
+# worse than extraction does after detailed routing, and one detour on such a
+# wire read 183 ps short on the drop (run record 094), which the routed
+# repair mends.
+set route_slack_limit 200
 set routed_repair 1
 set antenna_diode {}
 
