@@ -223,6 +223,35 @@ report_clock_skew > $reports/cts_skew_before_repair.txt
 report_worst_slack -max >> $reports/cts_skew_before_repair.txt
 report_worst_slack -min >> $reports/cts_skew_before_repair.txt
 
+# Hold delay of inputs that an early branch captures
+# With a minimum input delay of 0 at the pin, such an input needs about the
+# branch's insertion delay as hold delay. A chain of delay cells behind its
+# input buffer gives it ahead of the capture flops' load-enable muxes, where
+# it costs the register paths into those muxes nothing.
+if {[info exists early_input_delay]} {
+    lassign $early_input_delay patterns delay_cell count
+    unset_dont_use $delay_cell
+    set delayed 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set matched 0
+        foreach pattern $patterns { if {[string match $pattern [$bterm getName]]} { set matched 1 } }
+        if {!$matched} continue
+        set buffered {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match input* [[$iterm getInst] getName]]} { set buffered [[[$iterm getInst] findITerm Y] getNet] }
+        }
+        if {$buffered eq ""} { error "[$bterm getName] has no input buffer" }
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -net [get_nets [$buffered getName]] -buffer_cell $delay_cell \
+                -buffer_name hold_input_${delayed}_$step -net_name hold_input_net_${delayed}_$step
+        }
+        incr delayed
+    }
+    set_dont_use $delay_cell
+    puts "early inputs: $delayed delayed by $count $delay_cell each"
+}
+
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -125,9 +125,15 @@ set clock_early_buffer BUFx16f_ASAP7_75t_L
 # Hold is repaired on the global routes, to zero slack, and again in the ECO
 # stage on sign-off's own extraction, as in the partition.
 set cts_hold_repair 0
+# The projection inputs need about 60 ps of hold delay at FF against the
+# early branch's capture flops. Two delay cells behind each input buffer give
+# most of it, so that repair adds few cells at the flops' D pins, which the
+# load-enable path from the credit counters shares. With all the delay at
+# those pins, that path had 49.7 ps of setup slack (run record 094).
+set early_input_delay {{proj_valid proj_kind proj_index* proj_data*} HB4xp67_ASAP7_75t_L 2}
 set hold_margin 0
 # On the global routes the key stream's inputs and the command registers read
-# 40 to 80 ps short of the hold that extraction gives them, so repair there
+# 40 ps or more short of the hold that extraction gives them, so repair there
 # stops 50 ps short.
 set global_route_hold_margin -50
 # The platform's delay cells are barred with its other weak cells. Only hold
