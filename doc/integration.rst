@@ -74,8 +74,11 @@ The chip's clock tree ends at the block's ``clk`` and ``cfg_clk`` pins. Behind
 the eight partitions and the top's own flops, and is balanced against each
 partition's own insertion delay. The early branch leaves near the ``clk`` pin
 and clocks only the projection intake's port flops (the ``proj_*`` capture
-flops and the ``proj_ready`` flop with the state that decides it), with at
-most 120 ps of insertion at SS.
+flops and the ``proj_ready`` flop with the two valid flops that decide it)
+and the 277 lockup latches that pass the intake's head to the balanced tree
+on the falling edge, with at most 120 ps of insertion at SS. The latches need
+a ``clk`` high phase of at least 46% of the period (interface document,
+Projection unit).
 
 .. list-table:: Clock arrival after the pin, routed top of run 031
    :header-rows: 1

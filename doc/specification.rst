@@ -566,18 +566,43 @@ estimate with a 10% derate.
 along the spine to the eight partition clock pins, each at the centre of the
 partition's spine-facing edge, and to the top's flops, and it is balanced
 against each partition's own insertion delay so that timing across the
-hierarchy closes. The one exception is ``proj_intake``'s port flops (the
-``proj_*`` capture flops and the ``proj_ready`` flop with the state that
-decides it). They hang on an early branch near the ``clk`` pin with an
-insertion delay of at most 120 ps at the slow corner, for the reason given
-under Port budgets. Paths from the balanced tree into the early branch lose
-the difference in insertion delay, so those paths are kept to a flop and one
-gate. Paths the other way gain it and take hold delay at the fast corner, as
-derived under Hold budgets. Every repair keeps 40 ps of setup slack, so that
-the delay goes on the early leg of a path and not behind a load-enable mux
-that a path of the balanced tree shares. The command registers of the intake
-are such a case: without the margin the credit path into them was left with
-1 ps (run record 031).
+hierarchy closes. The one exception is a group of ``proj_intake`` registers
+that hang on an early branch near the ``clk`` pin with an insertion delay of
+at most 120 ps at the slow corner. Each is there for a budget given under
+Port budgets:
+
+.. list-table:: Registers on the early branch
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Registers
+     - Flops
+     - Budget that puts them there
+   * - ``ready_q``
+     - 1
+     - ``proj_ready`` must reach its pin within 376 ps of the edge at the ``clk`` pin
+   * - ``head_valid_q``, ``skid_valid_q``
+     - 2
+     - The state that decides ``ready_q`` and the capture enables in one cycle
+   * - ``skid_kind_q``, ``skid_index_q``, ``skid_data_q``, ``head_kind_q``, ``head_index_q``, ``head_data_q``
+     - 550
+     - They capture ``proj_*`` at the pins, whose minimum input delay is 0 against the ``clk`` pin, so hold there costs the branch's insertion delay alone
+
+Everything else in the intake is on the balanced tree, the command
+registers (``cmd_*_q``) and the arrival stamps among them. The head passes to
+the balanced tree through 277 lockup latches (``lockup_*``), one for each bit
+of ``head_valid_q``, ``skid_valid_q``, ``head_kind_q``, ``head_index_q`` and
+``head_data_q``. They are kit latches that are transparent while ``clk`` is
+low, clocked from the early branch's leaves beside their flops. A latch
+closes at the early edge and opens half a period later, so a balanced
+register always samples the head as it was after the previous edge, and the
+crossing needs no hold delay. The dispatch decision is built twice from the
+same terms: from the head flops for the intake's own load enables and
+``ready_q``, and from the latches for the credits, the query state and the
+command registers. The two copies agree at every rising edge, which the
+intake assertion check holds. Paths from the balanced tree into the early
+branch lose the difference in insertion delay, so those paths are kept to a
+flop and a few gates.
 ``cfg_clk`` reaches only the register port and its synchronizers.
 
 Clock gating and scan
@@ -1046,6 +1071,14 @@ them about 490 ps ahead of the balanced tree at SS (run record 030), so
 counting them would pull the mean about 57 ps away from every register that
 the mean is meant to describe.
 
+The constraints take their reference register from sign-off's helper, which
+averages over every register and latch that the tree reaches, the early
+branch's 553 flops and 277 lockup latches among about 5,800 sinks. Its mean at
+FF was 351.1 ps on the routed top of run record 094. The place-and-route
+tool's version of the helper counts flip-flops only and found 365.2 ps on the
+same layout, so the top's hold ECO reads the reference register that the
+open timer picks on the routed layout, at the fast corner.
+
 The 1,024-bit stream has 611 ps to cross about 170 um from the south pins to its
 capture flops in the spine, and the register port has 2.7 ns for the same
 distance from the north.
@@ -1086,8 +1119,14 @@ up to 5.5 ps better than sign-off (run record 011), and placement estimates
 read long clock trunks up to 30 ps slow (run record 013), which is why
 neither is used to judge hold.
 
+The top differs in two ways. Its global routes read the key stream's inputs
+and the command registers 40 ps or more short of the hold that extraction gives
+them, so repair there stops 50 ps short and the routed repairs finish the job
+(run record 094). Its hold ECO also takes the port reference register that
+sign-off's timer picks, as described under Port budgets.
+
 Each kind of short path needs the following delay at the fast corner. The
-figures come from run records 012 to 016 for the partition and 015 for the
+figures come from run records 012 to 016 for the partition and 094 for the
 top.
 
 .. list-table:: Hold budgets at FF
@@ -1110,29 +1149,42 @@ top.
      - 20 ps of input delay from the reference register, against a capture flop clocked up to 20 ps later
      - about one cell
    * - Top, early branch into the balanced tree
-     - difference in insertion delay, about 360 ps
-     - about 340 ps
+     - A lockup latch opens half a period after the early edge, when the balanced tree has clocked its capture flops
+     - none (the worst such path meets by 260 ps)
+   * - Top, head flop into its lockup latch
+     - The latch closes at the early edge beside its flop, against the flop's clock-to-output
+     - none (20 ps in hand)
    * - Top input on the balanced tree
-     - the early branch pulls the reference register about 49 ps ahead of the balanced tree
-     - about 45 ps
+     - Sign-off's mean clock arrival counts the early branch's 830 sinks, which puts the reference register ahead of the key stream's capture flops
+     - two or three cells an input
 
-The early branch is the large one. At the fast corner it clocks the
-projection intake's port flops about 58 ps after the edge at the ``clk`` pin,
-and the balanced tree clocks the spine's registers about 420 ps after it. A
-path such as ``head_index_q`` to ``cmd_data_q`` launches at 58 ps, its data
-leaves the flop 24 ps later, and it must not arrive before 420 + 8 - 5 ps
-(the uncertainty and that flop's negative hold time), so it needs about
-340 ps of delay. At the slow corner it needs about 545 ps, which the same cells give
-with room, because they slow down more than the difference grows. The flow
-lets hold repair use the platform's delay cells, which give about 30 ps each
-at FF (HB4xp67), so each such path takes 11 or 12 of them. The 256 command
-data bits alone take about 2,000 cells (run record 015). Setup on the data
-paths keeps close to 1 ns at SS. The dispatch enable reaches all 256 flops
-through shared logic, though, and where the repair puts a chain on that
-shared logic as well as one at each flop, the two chains in series take
-about 1.2 ns at SS and miss setup. Run record 015 shows such a layout. The
-crossing's delay must therefore sit at the flops alone, which the flow does
-not yet enforce.
+At the fast corner the early branch clocks the projection intake's flops and
+latches about 65 ps after the edge at the ``clk`` pin, and the balanced tree
+clocks the command registers about 415 ps after it. A latch such as
+``lockup_data[215]`` opens on the falling edge, 588 + 65 ps after the rising
+edge at the pin, and its data reaches ``cmd_data_q[215]`` at 690 ps, long
+after that flop's hold requirement at 430 ps. At the slow corner the latch
+opens at 696 ps and the command register is clocked at 692 ps, so the margin
+there is the latch's own delay less the uncertainty and derate, 59.6 ps in
+run record 094. The balanced register then has the rest of the period, 319
+ps of setup slack at the worst latch. The latch itself must not take the
+head's next value at the edge that closes it. It is clocked by the same leaf
+as its head flop, whose clock-to-output of about 32 ps covers the latch's
+hold time and the uncertainty with 19.6 ps to spare at FF.
+
+The capture flops' own hold against the pins, about 60 ps at FF, is given
+mostly by two delay cells behind each projection input's buffer, which the
+flow inserts after the clock tree. Delay at the flops' D pins would sit
+behind the load-enable muxes on the credit path into the head, which then
+kept only 49.7 ps of setup slack at SS (run record 094).
+
+The lockup latches removed the crossing's delay cells (about 3,700 on the
+base's top in release 1.1), but sign-off's timer counts them among the tree's
+sinks when it finds the mean clock arrival, so they pull the port reference
+ahead. Every input captured on the balanced tree, the 1,024-bit key stream
+above all, then needs more hold delay than in release 1.1: 2,392 cells on the
+key stream against 1,098 there. Run record 094 gives the classes before and
+after.
 
 Threshold latency
 -----------------

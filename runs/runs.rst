@@ -350,3 +350,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - 0 router, 0 deck beyond stock
      - 9,666, 6,992; drop 10,182, 6,770
+   * - `094 <094_intake_lockup_latches.rst>`_
+     - top, both revisions
+     - 3da20c7
+     - lockup latches at the projection intake's crossing, routed with ECO; sign-off's timing groups; hold cells 7.2% and 6.8% (from 13.3% and 14.8%)
+     - top +78.8; drop +74.3
+     - 0
+     - top +6.2; drop +6.6
+     - first global route 679 tracks over adjusted capacity, none short of real tracks
+     - 0 router
+     - 6,614, 6,685 (the flow's cell area)
