@@ -405,16 +405,21 @@ proc check_scan {chains} {
 
     # Every flop is on a chain but for the synchronizers, which the settings
     # name, and the reset synchronizers, the only flops with an asynchronous
-    # reset
+    # reset. Latches have no scan twin and are never on a chain.
     set skip [setting scan_skip]
     set off_chain {}
     set skipped 0
     set asynchronous 0
+    set latches 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![is_flop $master] || [dict exists $on_chain $inst]} continue
         if {[regexp {^(DFFASR|ASYNC_DFF)} [$master getName]]} {
             incr asynchronous
+            continue
+        }
+        if {[regexp {^(DHL|DLL)} [$master getName]]} {
+            incr latches
             continue
         }
         set name [$inst getName]
@@ -428,7 +433,7 @@ proc check_scan {chains} {
     }
     result "flops on chains" [expr {![llength $off_chain]}] [expr {[llength $off_chain] ? \
         "[many [llength $off_chain] flop] on no chain: [first $off_chain]" : \
-        "[dict size $on_chain] flops, left out $skipped synchronizer and $asynchronous reset synchronizer flops"}]
+        "[dict size $on_chain] flops, left out $skipped synchronizer and $asynchronous reset synchronizer flops and $latches latches"}]
     result "scan enable" [expr {![llength $bad_enable]}] \
         [expr {[llength $bad_enable] ? "[many [llength $bad_enable] chain flop] without scan_en on SE: [first $bad_enable]" : "every chain flop's SE from scan_en"}]
 }
