@@ -360,3 +360,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - first global route 679 tracks over adjusted capacity, none short of real tracks
      - 0 router
      - 6,614, 6,685 (the flow's cell area)
+   * - `095 <095_release_1_2_candidate.rst>`_
+     - both, base only
+     - 3da20c7
+     - release 1.2 candidate: clean checkout, make signoff, stopped before the drop; partition PASS, top FAIL (slew at 2 pins by 2 ps) and OPEN (port skew, sign-off's mean)
+     - partition +173.0, top +78.8
+     - 0
+     - partition +9.3, top +6.2
+     - not read
+     - 0 router, 0 deck beyond stock
+     - 9,666, 6,420

@@ -27,19 +27,19 @@ idx_partition_drop,synth_cells,52168
 idx_partition_drop,timed_endpoints,63808
 idx_partition_drop,wire_length_um,525769
 tropicbird_idx,bench_query_cycles,4306
-tropicbird_idx,cell_area_um2,6991.94
+tropicbird_idx,cell_area_um2,6419.82
 tropicbird_idx,core_area_um2,78077.9
 tropicbird_idx,die_area_um2,306356
 tropicbird_idx,excepted_endpoints,392
 tropicbird_idx,exceptions,13
-tropicbird_idx,hold_slack_ns,0.00213
+tropicbird_idx,hold_slack_ns,0.00623
 tropicbird_idx,max_delays_ns,16.176
 tropicbird_idx,period_ns,1.176
-tropicbird_idx,power_mw,249.429
-tropicbird_idx,setup_slack_ns,0.060254
-tropicbird_idx,synth_cells,17301
-tropicbird_idx,timed_endpoints,43973
-tropicbird_idx,wire_length_um,2.15262e+06
+tropicbird_idx,power_mw,249.186
+tropicbird_idx,setup_slack_ns,0.078847
+tropicbird_idx,synth_cells,17641
+tropicbird_idx,timed_endpoints,44527
+tropicbird_idx,wire_length_um,2.12277e+06
 tropicbird_idx_drop,bench_query_cycles,4319
 tropicbird_idx_drop,cell_area_um2,6769.8
 tropicbird_idx_drop,core_area_um2,78077.9
