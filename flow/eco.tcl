@@ -53,6 +53,16 @@ global_route -start_incremental
 unset_dont_use $hold_delay_cells
 repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
+
+# Nets behind a port under case analysis carry no slew in the flow's timer,
+# but sign-off still holds them to the slew limit. A level names such ports
+# in eco_free_ports, and their nets are repaired here with the port free.
+if {[info exists eco_free_ports]} {
+    set free [get_ports $eco_free_ports]
+    unset_case_analysis $free
+    repair_design
+    set_case_analysis 0 $free
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt

@@ -157,6 +157,9 @@ set antenna_diode {}
 # The partition's first measured difference to sign-off (run 011) stands for
 # the top's until the top has a slack run of its own.
 set eco_hold_margin 2
+# test_mode is held at 0 in the flow, and one INVx1 behind it read 322 ps of
+# slew at SS in sign-off, against 320 ps (run record 095).
+set eco_free_ports test_mode
 set eco_port_hold_margin 0
 set hold_uncertainty 8
 
