@@ -93,11 +93,22 @@ Both pins are loads of one net, ``_06394_``, which an ``INVx1``
 24.8 fF in all. Sign-off reads 322 ps at SS against the 320 ps limit. The
 flow's own timer, on the same layout and the flow's extraction, gives that
 driver 0 ps of output slew and the loads 42 to 45 ps, so none of the flow's
-repairs sees the net. We have not found why the flow's timer leaves the
-driver untimed. One attempt, a ``repair_design`` with 5% of slew and load in
-hand inside the hold ECO, resized two other cells and left the net at 322 ps
-(sign-off's electrical group on that layout), and we took it out again. The
-miss stands in the pending list.
+repairs sees the net. The driver sits behind ``test_mode``, which the
+flow's constraints hold at 0, so its timer carries no slew into that cone. A
+first attempt, a ``repair_design`` with 5% of slew and load in hand inside
+the hold ECO, therefore left the net at 322 ps, and we took it out. Commit
+549c846 lifts the case analysis on ``test_mode`` for one ``repair_design`` in
+the top's hold ECO and sets it again. It resized three cells on the base's
+top and seven on the drop's, and sign-off's electrical and slack groups then
+passed on both rebuilt tops:
+
+.. code-block:: text
+
+   base top    PASS  electrical 13 of 13, slack 42 of 42; setup_slack_ns=0.078847 hold_slack_ns=0.00623
+   drop's top  PASS  electrical 13 of 13, slack 42 of 42; setup_slack_ns=0.074269 hold_slack_ns=0.006608
+
+The hold cells stay at 3,996 and 3,755, and both partitions' views still hash
+as release 1.1's. No whole sign-off run has been made on that commit.
 
 Own checks
 ----------
@@ -143,5 +154,5 @@ The drop's partition and top were not built or signed off in this run, and
 ``make handoff`` did not run. We stopped the run at 03:51 UTC, while it built
 the drop's partition, after the base's own checks had all run. The drop's top was signed off in the slack
 group only (run 094, on the same flow). A whole ``make signoff`` from a clean
-checkout of a commit that mends the slew miss is the next step for release
-1.2.
+checkout of 549c846 or later, for both revisions, is the next step for
+release 1.2.
