@@ -1403,6 +1403,14 @@ Threshold voltage
 Cells are LVT, and SLVT cells may make up at most 32% of the cells of each
 level.
 
+Setup repair on the global routes reads the spine's long wires slower than
+extraction does, and takes SLVT cells that the routed top does not need. The
+top's ECO therefore takes each SLVT cell back to its LVT twin, which has the
+same footprint and pins, wherever every endpoint keeps 70 ps of setup slack
+in the flow's timer, and hold repair follows. On the release 1.2 layouts that
+takes the base top's SLVT cells from 23.2% to 1.7% and the drop's from 27.1%
+to 4.1%, for 8 and 5 ps of setup slack in sign-off (run record 097).
+
 RTL freeze
 ==========
 

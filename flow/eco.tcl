@@ -50,6 +50,98 @@ report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock
 # New cells are placed into the gaps and only the nets that they touch are
 # routed again.
 global_route -start_incremental
+
+# Threshold recovery. Setup repair on the global routes takes SLVT cells for
+# slack that the extracted routes no longer need. A level that sets
+# eco_vt_margin takes each such cell back to its LVT twin, which has the same
+# footprint and pins, wherever the cell's setup slack stays above that margin.
+# It goes in steps of slack, from the largest; a step that leaves an endpoint
+# under the margin, or a pin over its slew or load limit, is taken back on
+# the cells of those paths. Cells that the timer leaves untimed, and clock
+# nets, stay as they are. Hold repair follows and sees the slower cells.
+proc vt_recover {margin steps} {
+    set block [ord::get_db_block]
+    set swapped 0
+    foreach step $steps {
+        set batch [dict create]
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match *_SL $master]} continue
+            regsub {_SL$} $master {_L} twin
+            if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+            set slack INF
+            set clock 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+                set pin_slack [get_property [get_pins [$iterm getName]] slack_max]
+                if {$pin_slack ne "INF" && ($slack eq "INF" || $pin_slack < $slack)} { set slack $pin_slack }
+            }
+            if {$clock || $slack eq "INF" || $slack <= $step} continue
+            dict set batch [$inst getName] $master
+        }
+        dict for {name master} $batch {
+            regsub {_SL$} $master {_L} twin
+            replace_cell $name $twin
+        }
+        # Take the step back on the cells of every path that it broke.
+        for {set round 0} {$round < 8 && [dict size $batch]} {incr round} {
+            set undo [dict create]
+            foreach path [find_timing_paths -path_delay max -slack_max [expr {$margin - 1e-3}] -group_path_count 2000 -endpoint_path_count 1] {
+                foreach point [get_property $path points] {
+                    set inst_name [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]]
+                    if {[dict exists $batch $inst_name]} { dict set undo $inst_name [dict get $batch $inst_name] }
+                }
+            }
+            foreach pin [vt_limit_pins] {
+                set driver [vt_driver_inst $pin]
+                if {$driver ne "" && [dict exists $batch $driver]} { dict set undo $driver [dict get $batch $driver] }
+            }
+            if {![dict size $undo]} break
+            dict for {name master} $undo {
+                replace_cell $name $master
+                dict unset batch $name
+            }
+        }
+        if {[worst_slack -max] < $margin || [llength [vt_limit_pins]]} {
+            dict for {name master} $batch { replace_cell $name $master }
+            set batch [dict create]
+        }
+        incr swapped [dict size $batch]
+        puts [format "threshold recovery above %.0f ps: %d cells to LVT, setup WNS %.1f ps" $step [dict size $batch] [worst_slack -max]]
+    }
+    return $swapped
+}
+
+# Pins over their slew or load limit, as the timer's check reports them
+proc vt_limit_pins {} {
+    set pins {}
+    foreach line [split [report_check_types -max_slew -max_capacitance -violators] "\n"] {
+        if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc vt_driver_inst {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { return "" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return "" }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        return [get_full_name [get_cells -of_objects $driver]]
+    }
+    return ""
+}
+
+if {[info exists eco_vt_margin]} {
+    set slvt_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_SL]]
+    set limit_before [llength [vt_limit_pins]]
+    set recovered [vt_recover $eco_vt_margin $eco_vt_steps]
+    puts $summary [format "threshold recovery        %d of %d SLVT cells to LVT" $recovered $slvt_before]
+    puts $summary [format "after recovery: setup WNS %.1f ps" [worst_slack -max]]
+    puts $summary [format "limit pins before, after  %d, %d" $limit_before [llength [vt_limit_pins]]]
+}
 unset_dont_use $hold_delay_cells
 repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells

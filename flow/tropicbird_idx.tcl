@@ -161,6 +161,13 @@ set eco_hold_margin 2
 # slew at SS in sign-off, against 320 ps (run record 095).
 set eco_free_ports test_mode
 set eco_port_hold_margin 0
+# Setup repair on the global routes, whose estimates read the spine's long
+# wires slower than extraction does, leaves SLVT cells on paths with ample
+# routed slack. The ECO takes them back to LVT in steps of slack while every
+# endpoint keeps this margin in the flow's timer, which then read within 1 ps
+# of sign-off's setup slack on both tops (run record 097).
+set eco_vt_margin 70
+set eco_vt_steps {400 300 220 170 140 120 105 95 88 82 77 73}
 set hold_uncertainty 8
 
 # Finish
