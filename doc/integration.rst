@@ -80,7 +80,7 @@ on the falling edge, with at most 120 ps of insertion at SS. The latches need
 a ``clk`` high phase of at least 46% of the period (interface document,
 Projection unit).
 
-.. list-table:: Clock arrival after the pin, routed top of run 031
+.. list-table:: Clock arrival after the pin, routed top of release 1.2 (run record 096), sign-off's extraction
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -88,30 +88,34 @@ Projection unit).
      - SS
      - TT
      - FF
-   * - Early branch, mean (run 030)
-     - 116.7 ps
-     - not measured
-     - not measured
-   * - Balanced tree, mean of every register (run 030)
-     - 607.6 ps
-     - not measured
-     - not measured
-   * - ``clk`` port registers, mean (run 032)
-     - 646.4 ps
-     - 481.1 ps
-     - 386.8 ps
-   * - ``cfg_clk`` port registers, mean (run 032)
-     - 305.2 ps
-     - 222.2 ps
-     - 176.1 ps
+   * - Early branch, mean of its 553 registers
+     - 123.1 ps
+     - 88.6 ps
+     - 69.8 ps
+   * - Early branch, mean of the 277 lockup latches (falling edge, less half a period)
+     - 117.5 ps
+     - 87.9 ps
+     - 70.8 ps
+   * - Balanced tree, mean of its 4,965 registers
+     - 663.7 ps
+     - 494.8 ps
+     - 398.1 ps
+   * - ``clk`` port registers, mean of 1,190
+     - 710.0 ps
+     - 528.2 ps
+     - 424.2 ps
+   * - ``cfg_clk`` port registers, mean of 83
+     - 341.5 ps
+     - 248.0 ps
+     - 195.5 ps
 
 The Liberty views carry these delays in their arcs, which count from the
 pins, so the chip's timer sees them once it loads the views with its own
-propagated clock. Because the two branches differ by about 490 ps at SS, the
+propagated clock. Because the two branches differ by about 540 ps at SS, the
 block's ``clk`` ports do not share one reference point. The projection unit
 must be clocked in step with the edge at the ``clk`` pin. The memory fabric
-and the sparse-attention unit see the block's port registers about 650 ps
-after that edge at SS and about 390 ps at FF, so the chip's tree either
+and the sparse-attention unit see the block's port registers about 710 ps
+after that edge at SS and about 425 ps at FF, so the chip's tree either
 reaches the ``clk`` pin that much ahead of those neighbours' registers, or the
 chip's own budget for those ports absorbs the difference. The delay scales
 with the corner, so a chip tree built from the same cells tracks it.

@@ -370,3 +370,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - 0 router, 0 deck beyond stock
      - 9,666, 6,420
+   * - `097 <097_threshold_recovery.rst>`_
+     - top, both revisions
+     - 73d1556
+     - threshold recovery in the top's ECO, routed; sign-off's slack, electrical and power groups; SLVT share 23.2% to 1.7% (base), about 27% to 4.1% (drop)
+     - top +70.5; drop +69.1
+     - 0
+     - top +8.8; drop +9.1
+     - not read
+     - 0 router
+     - 6,614, 6,685 (the flow's cell area)
