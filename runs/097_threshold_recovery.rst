@@ -2,8 +2,8 @@
 =========================================
 
 Release 1.2's tops carry more SLVT cells than release 1.1's: 23.2% of the
-base top's cells against 16.7% (run 095), and about 27% of the drop's
-against 17.3% (run 084). Both stay under the specification's 32%, but the
+base top's cells against 16.7% (run 095), and 27.1% of the drop's
+against 17.3% (runs 084, 096). Both stay under the specification's 32%, but the
 share got worse, which the release's targets do not allow. This run finds
 where the cells come from and takes them back in the top's ECO. It is not
 part of release 1.2: that release's whole sign-off run (096) had started on
@@ -97,7 +97,7 @@ Results
    * - SLVT share (own check)
      - 23.2%
      - 1.7% of 55,430
-     - 27.1% (15,052 of 55,470, the flow's count)
+     - 27.1% of 55,470 (run 096)
      - 4.1% of 55,456
    * - Hold cells
      - 3,996 (7.2%)
@@ -117,7 +117,7 @@ Results
    * - Top's own power (sign-off's power group, without the partitions)
      - 14.13 mW, leakage 0.294 mW
      - 13.72 mW, leakage 0.095 mW
-     - not measured here
+     - 15.88 mW (run 096: 251.38 mW less 235.50 mW of partitions)
      - 15.40 mW, leakage 0.109 mW
 
 Sign-off's slack (42 of 42), electrical (13 of 13) and power groups pass on

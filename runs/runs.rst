@@ -370,6 +370,16 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - 0 router, 0 deck beyond stock
      - 9,666, 6,420
+   * - `096 <096_release_1_2.rst>`_
+     - both, both revisions
+     - a40983f
+     - release 1.2: clean checkout, make signoff and make handoff; partitions PASS, tops OPEN (port skew, sign-off's mean); hold cells 7.2% and 6.8%
+     - partition +173.0, top +78.8; drop +150.8, +74.3
+     - 0
+     - partition +9.3, top +6.2; drop +9.3, +6.6
+     - not read
+     - 0 router, 0 deck beyond stock
+     - 9,666, 6,420; drop 10,182, 6,491
    * - `097 <097_threshold_recovery.rst>`_
      - top, both revisions
      - 73d1556

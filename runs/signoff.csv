@@ -27,7 +27,7 @@ idx_partition_drop,synth_cells,52168
 idx_partition_drop,timed_endpoints,63808
 idx_partition_drop,wire_length_um,525769
 tropicbird_idx,bench_query_cycles,4306
-tropicbird_idx,cell_area_um2,6419.82
+tropicbird_idx,cell_area_um2,6419.91
 tropicbird_idx,core_area_um2,78077.9
 tropicbird_idx,die_area_um2,306356
 tropicbird_idx,excepted_endpoints,392
@@ -39,18 +39,18 @@ tropicbird_idx,power_mw,249.186
 tropicbird_idx,setup_slack_ns,0.078847
 tropicbird_idx,synth_cells,17641
 tropicbird_idx,timed_endpoints,44527
-tropicbird_idx,wire_length_um,2.12277e+06
+tropicbird_idx,wire_length_um,2.12278e+06
 tropicbird_idx_drop,bench_query_cycles,4319
-tropicbird_idx_drop,cell_area_um2,6769.8
+tropicbird_idx_drop,cell_area_um2,6491.03
 tropicbird_idx_drop,core_area_um2,78077.9
 tropicbird_idx_drop,die_area_um2,306356
 tropicbird_idx_drop,excepted_endpoints,392
 tropicbird_idx_drop,exceptions,13
-tropicbird_idx_drop,hold_slack_ns,0.003229
+tropicbird_idx_drop,hold_slack_ns,0.006608
 tropicbird_idx_drop,max_delays_ns,16.176
 tropicbird_idx_drop,period_ns,1.176
-tropicbird_idx_drop,power_mw,250.942
-tropicbird_idx_drop,setup_slack_ns,0.060053
-tropicbird_idx_drop,synth_cells,17171
-tropicbird_idx_drop,timed_endpoints,44605
-tropicbird_idx_drop,wire_length_um,2.1033e+06
+tropicbird_idx_drop,power_mw,251.376
+tropicbird_idx_drop,setup_slack_ns,0.074269
+tropicbird_idx_drop,synth_cells,17527
+tropicbird_idx_drop,timed_endpoints,45159
+tropicbird_idx_drop,wire_length_um,2.16654e+06
