@@ -121,9 +121,9 @@ A query carries 32 INT8 elements *q*\ [c] and the context length *L* in tokens
 (0 to 131,072). The context holds *nb* = ceil(*L* / 64) blocks, and partition
 *p* works on its local blocks *i* with 8\ *i* + *p* < *nb*.
 
-The bound scanner reads the four SRAM words of one block at a time in local
-index order, and the bound scorer (8 INT8 MACs) takes four cycles a block. It
-forms
+The bound scanner reads the four SRAM words of one block at a time, in the
+order given below (section Scan order), and the bound scorer (8 INT8 MACs)
+takes four cycles a block. It forms
 
    sum over c of *q*\ [c] x (*q*\ [c] >= 0 ? max[c] : min[c])
 
@@ -143,6 +143,33 @@ or beyond *L*, which keeps it an upper bound.
 Take as an example a query with *q*\ [9] = 127 and all other elements 0, and a
 block whose tokens hold -1 and then +5 in channel 9. The stored maximum is 5,
 the bound is 635 >>> 5 = 19 and the block's score is 19 as well.
+
+Scan order
+----------
+
+The scan reads a partition's blocks in bit-reversed order of the local index.
+Scan position *c* (0 to 255) reads local block bitrev(*c*), the eight bits of
+*c* in reverse order, so a full table is read as 0, 128, 64, 192, 32, 160, 96,
+224, 16 and so on. After any 4\ *m* cycles the blocks read so far are spread
+evenly over the context, one in every 256 / *m* or so, whatever part of the
+context holds the best blocks. The selector can therefore offer a good block
+from its first pass, when the newest or the oldest blocks score highest, and
+no partition spends its early picks on old blocks while its survivors wait
+unscanned (section Throughput).
+
+Positions whose block lies beyond the context are skipped, and a skip costs
+no cycle. With *n* blocks in the context and *k* the number of bits of
+*n* - 1, the scan steps its position by 2\ :sup:`8-k`, which reads bitrev over
+*k* bits of 0, 1, 2 and so on. Every even step lands below 2\ :sup:`k-1`,
+which is inside the context, so at most one step is skipped at a time, and the
+next position is ready within the four cycles of a block. For example, a
+partition with *n* = 20 reads 0, 16, 8, 4, 12, 2, 18, 10, 6, 14, 1, 17, 9, 5,
+13, 3, 19, 11, 7, 15. The last of the *n* reads marks its bound write as the
+scan's last.
+
+The order does not change the result, which depends only on the bounds and
+scores (section Order and ties). It changes which blocks are picked before the
+scan is complete, and so the query time.
 
 Order and ties
 --------------
@@ -169,7 +196,7 @@ Once the scan has written every bound, a partition therefore picks its blocks
 in rank order by bound, and the first requests of its blocks reach
 ``mem_req_*`` in that order.
 
-Best-first order matters. Scanning in index order fills the heap with
+Best-first order matters. Picking in index order fills the heap with
 arbitrary blocks, and with random block scores about 90 to 100 blocks a
 partition are then scored, three times the target time.
 
@@ -1496,16 +1523,17 @@ Where the mask acts
 -------------------
 
 The mask acts once, in the bound scan. The scan reads only the allowed blocks
-of the context, in index order, one every four cycles, and spends no cycle on
-a masked block. The running copy doubles as the list of blocks still to be
+of the context, in the base's bit-reversed order (section Scan order), one
+every four cycles, and spends no cycle on a masked block. The running copy doubles as the list of blocks still to be
 read:
 
 1. At the start edge the partition takes the load copy into the running copy.
 2. At the next edge it clears every bit at or above its number of local
    blocks in the context, and the bit of its protected block, which is
    picked without a scan (section Protected blocks).
-3. A find-first over the 256 bits, in two registered stages, gives the first
-   block to read. The scan reads it at the fourth edge after the start, four
+3. A find-first over the 256 bits taken in scan order (bit *c* of the search
+   is the bit of local block bitrev(*c*)), in two registered stages, gives
+   the first block to read. The scan reads it at the fourth edge after the start, four
    cycles later than the base reads block 0.
 4. Each read clears the block's bit, and the find-first runs again on the
    remaining bits within the four cycles of the block, so the next read
@@ -1514,8 +1542,9 @@ read:
    write is marked as the last.
 
 Because the bits beyond the context are cleared before the search starts and
-every read clears its own bit, the scan ends at the context's last allowed
-block and never wraps to local 0, and no block is read twice in a query. A
+every read clears its own bit, the scan ends once it has read every allowed
+block of the context, never reads a block beyond it, and reads no block twice
+in a query. A
 partition with no allowed block in the context finishes as one with no block
 in the context does in the base.
 
