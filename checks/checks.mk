@@ -6,6 +6,15 @@ CHECKS_DIR        ?= $(BUILD)/checks
 CHECK_LEVELS      := idx_partition tropicbird_idx
 CHECK_LAYOUT_TOOL ?= openroad
 
+# Stage results that a check reads: $(1) level, $(2) stage or final.
+# Every check that reads a layout result depends on the target of its stage,
+# so that make first reruns whichever stages' stamps have changed and a check
+# never reads a layout mixed from two builds. A stage writes its netlist and
+# DEF with its database. Parasitics of the route and ECO stages are extracted
+# apart, and those of the finished level are copied by the finish stage.
+stage_target = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth.v,$(2).odb)
+stage_parasitics = $(if $(filter route eco,$(2)),$(BUILD)/$(1)/$(2).spef,$(call stage_target,$(1),$(2)))
+
 .PHONY: checks checks-faults check-reset-x check-reset-x-short check-reset-x-fault check-reset-gate-fault \
         check-floorplan-settings-fault
 
@@ -205,6 +214,12 @@ scan_arguments = for file in $(2) $(call scan_reports,$(1)); do \
     done; \
     { $(call scan_lengths_$(1),$(1),$(2)); echo "+own_flops=$$(grep -c -E '^ *SDFH' $(2))"; echo "+seed=$(SIM_SEED)"; } > $(3)
 
+# The chain report is rewritten when the clock-tree stage restitches the
+# chains, and must come from the same build as the netlist
+scan_layouts = $(call stage_target,$(1),$(SCAN_STAGE)) \
+    $(if $(filter tropicbird_idx,$(1)),$(call stage_target,idx_partition,$(SCAN_STAGE)))
+$(foreach level,$(CHECK_LEVELS),$(eval check-scan-shift-$(level) check-scan-shift-faults-$(level): $(call scan_layouts,$(level))))
+
 $(addprefix check-scan-shift-,$(CHECK_LEVELS)): check-scan-shift-%: $(SCAN_MODELS)
 	@$(call scan_arguments,$*,$(BUILD)/$*/$(SCAN_STAGE).v,$(CHECKS_DIR)/scan_shift_$*.args)
 	@status=0; \
@@ -239,6 +254,8 @@ FLAT_SPEF_idx_partition  ?= $(BUILD)/idx_partition/$(FLAT_STAGE).spef
 FLAT_SPEF_tropicbird_idx ?= $(BUILD)/tropicbird_idx/$(FLAT_STAGE).spef
 
 .PHONY: check-flat-timing check-flat-timing-faults
+check-flat-timing check-flat-timing-faults: $(foreach level,idx_partition tropicbird_idx,\
+    $(call stage_target,$(level),$(FLAT_STAGE)) $(call stage_parasitics,$(level),$(FLAT_STAGE)))
 
 # Fill, decap and tap cells have no Liberty view. The netlists are read
 # without them, so that the link refuses any other cell that lacks one.
@@ -300,6 +317,8 @@ PORT_SKEW_SPEF    ?= $(BUILD)/tropicbird_idx/$(PORT_SKEW_STAGE).spef
 PORT_SKEW_FAULT_REGISTER := u_key_stream.beat_data_q[871]$$_DFF_P_
 
 .PHONY: check-port-skew check-port-skew-fault
+check-port-skew check-port-skew-fault: $(call stage_target,tropicbird_idx,$(PORT_SKEW_STAGE)) \
+    $(call stage_parasitics,tropicbird_idx,$(PORT_SKEW_STAGE))
 
 # One session: $(1) corner, $(2) log, $(3) settings of a fault case
 port_skew_session = PORT_SKEW_CORNER=$(1) PORT_SKEW_LIBS="$(LIBS_$(1))" \
@@ -341,6 +360,8 @@ VT_STAGE      ?= final
 VT_SLVT_LIMIT ?= 32
 
 .PHONY: $(addprefix check-vt-share-,$(CHECK_LEVELS)) check-vt-share-fault
+
+$(foreach level,$(CHECK_LEVELS),$(eval check-vt-share-$(level): $(call stage_target,$(level),$(VT_STAGE))))
 
 $(addprefix check-vt-share-,$(CHECK_LEVELS)): check-vt-share-%:
 	@tclsh checks/vt_share.tcl $(BUILD)/$*/$(VT_STAGE).v $(VT_SLVT_LIMIT)
