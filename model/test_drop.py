@@ -16,7 +16,9 @@ from tropicbird_model import (
     estimate_query_cycles,
     local_index,
     newest_blocks,
+    newest_highest_workload,
     pack_vector,
+    packed_newest_queries,
     packed_queries,
     packed_sweep,
     packed_workload,
@@ -24,7 +26,9 @@ from tropicbird_model import (
     protected_local,
     drop_timing,
     global_block,
+    release_1_3_timing,
     run_commands,
+    scan_sequence,
 )
 
 QUERY_CYCLES_GOAL = 4499
@@ -467,3 +471,31 @@ def test_base_has_no_loaded_flag():
     model = IndexerModel()
     model.write_mask_loaded(1)
     assert model.read_mask_loaded() == 0
+
+
+# scan orders
+
+@pytest.mark.parametrize("order", ["index", "bitrev", "ends"])
+def test_scan_skips_masked_and_protected_blocks_at_no_cost(order):
+    # sequence 2 of four: local blocks 128 to 191 of a 192-block partition context
+    bounds, scores = newest_highest_workload()
+    first, end = 1024, 1536
+    protected = newest_blocks(end)
+    timing = drop_timing(scan_order=order)
+    estimate = estimate_query_cycles(bounds[:end], scores[:end], timing, range(first, end), protected)
+    for partition in range(PARTITIONS):
+        own = {local_index(b) for b in range(first, end) if partition_of(b) == partition and b not in protected}
+        expected = [local for local in scan_sequence(order, 192) if local in own]
+        reads = estimate.reads[partition]
+        assert [local_index(block) for _, block in reads] == expected
+        assert [cycle for cycle, _ in reads] == [4 + 4 * k for k in range(len(expected))]
+
+
+@pytest.mark.parametrize("sequences, index_cycles", [(2, 4631), (4, 4375), (8, 4247)])
+def test_packed_newest_highest(sequences, index_cycles):
+    index = packed_newest_queries(sequences, drop_timing())
+    bitrev = packed_newest_queries(sequences, release_1_3_timing(drop=True))
+    assert max(q.estimate.cycles for q in index) == index_cycles
+    assert max(q.estimate.cycles for q in bitrev) == 4247
+    for query in bitrev:
+        assert [len(s) for s in query.estimate.scored] == [32] * PARTITIONS

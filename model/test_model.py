@@ -10,14 +10,22 @@ from tropicbird_model import (
     FlowTiming,
     IndexerModel,
     MAX_TOKENS,
+    PARTITIONS,
     RESEND_APPENDS,
+    SHARES,
+    bit_reverse,
     case_five_workload,
     decode_result_word,
     estimate_for_query,
     estimate_query_cycles,
+    local_index,
+    main,
     newest_highest_workload,
+    order_workload,
     pack_vector,
+    release_1_3_timing,
     run_commands,
+    scan_sequence,
     survivors,
 )
 
@@ -341,3 +349,120 @@ def test_newest_highest_survivors_and_early_picks():
     estimate = estimate_query_cycles(bounds, scores)
     assert min(len(s) for s in estimate.scored) > 33
     assert estimate.scored[0][:2] == [0, 192]
+
+
+def test_newest_highest_keeps_its_index_order_figure(capsys):
+    bounds, scores = newest_highest_workload()
+    estimate = estimate_query_cycles(bounds, scores)
+    assert estimate.cycles == 5271
+    assert [len(s) for s in estimate.scored] == [40] * PARTITIONS
+    main(["--case-newest"])
+    assert "query_cycles=5271 scored=40 40 40 40 40 40 40 40" in capsys.readouterr().out
+
+
+# scan orders
+
+def test_bit_reversed_scan_of_256_blocks():
+    sequence = scan_sequence("bitrev", 256)
+    assert sequence[:10] == [0, 128, 64, 192, 32, 160, 96, 224, 16, 144]
+    assert sorted(sequence) == list(range(256))
+    assert {local % 8 for local in sequence[224:]} == {7}
+
+
+def test_bit_reversed_scan_of_20_blocks():
+    assert scan_sequence("bitrev", 20) == [0, 16, 8, 4, 12, 2, 18, 10, 6, 14, 1, 17, 9, 5, 13, 3, 19, 11, 7, 15]
+
+
+@pytest.mark.parametrize("count", [0, 1, 2, 3, 5, 20, 64, 75, 128, 129, 200, 255, 256])
+def test_bit_reversed_scan_equals_the_shorter_reversal(count):
+    bits = (count - 1).bit_length() if count > 1 else 0
+    expected = [local for local in (bit_reverse(c, bits) for c in range(1 << bits)) if local < count]
+    assert scan_sequence("bitrev", count) == expected[:count]
+
+
+def test_ends_scan():
+    assert scan_sequence("ends", 5) == [0, 4, 1, 3, 2]
+    assert scan_sequence("ends", 6) == [0, 5, 1, 4, 2, 3]
+    assert sorted(scan_sequence("ends", 256)) == list(range(256))
+
+
+@pytest.mark.parametrize("order", ["index", "bitrev", "ends"])
+def test_skipped_indices_cost_no_cycle(order):
+    # 160 blocks give every partition local blocks 0 to 19, and 20 blocks give 3 or 2
+    for blocks in (160, 20):
+        bounds, scores = (values[:blocks] for values in newest_highest_workload())
+        estimate = estimate_query_cycles(bounds, scores, FlowTiming(scan_order=order))
+        for partition in range(PARTITIONS):
+            count = len(range(partition, blocks, PARTITIONS))
+            reads = estimate.reads[partition]
+            assert [cycle for cycle, _ in reads] == [4 * k for k in range(count)]
+            assert [local_index(block) for _, block in reads] == scan_sequence(order, count)
+
+
+def test_release_1_3_scans_bit_reversed():
+    assert release_1_3_timing().scan_order == "bitrev"
+    assert release_1_3_timing(drop=True).first_pick_cycles == 69
+
+
+# block orders
+
+def test_eighth_newest_is_the_testbench_query():
+    assert order_workload("newest", "eighth") == newest_highest_workload()
+
+
+@pytest.mark.parametrize("order", ["random", "newest", "oldest", "middle", "bitrev worst"])
+def test_order_workload_survivors(order):
+    assert survivors(*order_workload(order, "tenth")) == (1000, [32, 25, 25, 25, 25, 25, 24, 24])
+    assert survivors(*order_workload(order, "eighth")) == (381, [32] * PARTITIONS)
+
+
+@pytest.mark.parametrize("share", SHARES)
+def test_worst_order_survivors_are_scanned_last(share):
+    bounds, scores = order_workload("bitrev worst", share)
+    threshold, _ = survivors(bounds, scores)
+    last = set(scan_sequence("bitrev", 256)[224:])
+    for block, bound in enumerate(bounds):
+        if bound >= threshold:
+            assert local_index(block) in last
+
+
+@pytest.mark.parametrize("order", ["newest", "oldest", "random"])
+@pytest.mark.parametrize("share", SHARES)
+def test_bit_reversed_scan_meets_the_goal(order, share):
+    estimate = estimate_query_cycles(*order_workload(order, share), release_1_3_timing())
+    assert estimate.cycles <= 4499
+
+
+@pytest.mark.parametrize("share", SHARES)
+def test_worst_order_under_the_bit_reversed_scan(share):
+    # eight poor picks before scan position 224, as newest-highest under the index order
+    estimate = estimate_query_cycles(*order_workload("bitrev worst", share), release_1_3_timing())
+    assert estimate.cycles == 5271
+    assert [len(s) for s in estimate.scored] == [40] * PARTITIONS
+
+
+# first-pick hold
+
+@pytest.mark.parametrize("hold", [0, 1, 32, 64])
+def test_first_pick_waits_for_the_hold(hold):
+    bounds, scores = newest_highest_workload()
+    estimate = estimate_query_cycles(bounds, scores, release_1_3_timing(first_pick_hold=hold))
+    for picks in estimate.picks:
+        assert picks[0][0] == 4 * max(hold - 1, 0)
+
+
+def test_hold_beyond_a_short_context_waits_for_its_last_block():
+    bounds, scores = (values[:20] for values in newest_highest_workload())
+    estimate = estimate_query_cycles(bounds, scores, release_1_3_timing(first_pick_hold=64))
+    assert [picks[0][0] for picks in estimate.picks] == [8, 8, 8, 8, 4, 4, 4, 4]
+
+
+def test_hold_of_32_removes_the_early_pick():
+    bounds, scores = newest_highest_workload()
+    early = estimate_query_cycles(bounds, scores, release_1_3_timing())
+    held = estimate_query_cycles(bounds, scores, release_1_3_timing(first_pick_hold=32))
+    assert [len(s) for s in early.scored] == [33] * PARTITIONS
+    assert [len(s) for s in held.scored] == [32] * PARTITIONS
+    # the 33rd pick is abandoned one cycle after the last score reaches the heap
+    assert held.cycles == 4 * 31 + 32 * 128 + 1 + 150
+    assert [len(a) for a in held.abandoned] == [1] * PARTITIONS

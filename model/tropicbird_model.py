@@ -319,6 +319,36 @@ class IndexerModel:
 
 # block-level throughput estimate
 
+SCAN_ORDERS = ("index", "bitrev", "ends")
+
+
+def bit_reverse(value, bits=8):
+    result = 0
+    for _ in range(bits):
+        result = (result << 1) | (value & 1)
+        value >>= 1
+    return result
+
+
+def scan_sequence(order, count):
+    """Local indices below count in the order in which the bound scan reads them.
+
+    bitrev steps c through 0 to 255 and reads local bit_reverse(c), and ends reads 0, count - 1,
+    1, count - 2 and so on. Indices that are not read cost no cycle.
+    """
+    if order == "index":
+        return list(range(count))
+    if order == "bitrev":
+        return [local for local in map(bit_reverse, range(LOCAL_BLOCKS)) if local < count]
+    if order == "ends":
+        sequence = []
+        for low in range((count + 1) // 2):
+            sequence.append(low)
+            if count - 1 - low != low:
+                sequence.append(count - 1 - low)
+        return sequence
+    raise ValueError(f"unknown scan order: {order}")
+
 
 @dataclass
 class FlowTiming:
@@ -338,6 +368,10 @@ class FlowTiming:
     # the selector's start and the scan's first read, counted from the partition's start
     first_pick_cycles: int = 0
     scan_delay: int = 0
+    # order of the bound scan over local indices, one of SCAN_ORDERS
+    scan_order: str = "index"
+    # bounds the scan must have written before the selector's first pick
+    first_pick_hold: int = 0
 
     @property
     def token_cycles(self):
@@ -367,6 +401,13 @@ def drop_timing(**settings):
     return FlowTiming(**values)
 
 
+def release_1_3_timing(drop=False, **settings):
+    """Timing of release 1.3, whose bound scan runs in bit-reversed local index order."""
+    values = dict(scan_order="bitrev")
+    values.update(settings)
+    return drop_timing(**values) if drop else FlowTiming(**values)
+
+
 @dataclass
 class InFlight:
     block: int
@@ -382,7 +423,10 @@ class PartitionRun:
     masked: set = field(default_factory=set)
     kept: set = field(default_factory=set)
     order: list = None
+    scan_list: list = None
     scanned: int = 0
+    reads: list = field(default_factory=list)
+    picks: list = field(default_factory=list)
     pending: dict = field(default_factory=dict)
     queue: list = field(default_factory=list)
     heap: list = field(default_factory=list)
@@ -421,6 +465,8 @@ class FlowEstimate:
     scored: list
     abandoned: list
     pruned: list
+    reads: list = None
+    picks: list = None
 
 
 def estimate_query_cycles(bounds, scores, timing=None, allowed=None, protected=()):
@@ -442,6 +488,13 @@ def estimate_query_cycles(bounds, scores, timing=None, allowed=None, protected=(
         run.kept = {i for i, b in enumerate(members) if b in protected and b in allowed}
         first = timing.protected_first
         run.order = [PROTECTED_BOUND if first and i in run.kept else bound for i, bound in enumerate(run.bounds)]
+
+        # The scan leaves out a protected block picked at the start, so its bound is never written
+        # and the selector can never offer it again.
+        position = {local_index(b): i for i, b in enumerate(members)}
+        count = len(range(partition, blocks, PARTITIONS))
+        run.scan_list = [position[local] for local in scan_sequence(timing.scan_order, count)
+                         if local in position and not (timing.protected_at_start and position[local] in run.kept)]
         runs.append(run)
 
     # root_history[p][t] is the root after cycle t, None while the heap is not full
@@ -469,20 +522,19 @@ def estimate_query_cycles(bounds, scores, timing=None, allowed=None, protected=(
             if timing.protected_at_start and cycle == timing.protected_pick_cycles and run.kept:
                 index = min(run.kept)
                 run.picked.add(index)
+                run.picks.append((cycle, run.locals[index]))
                 run.picked_any = True
                 if run.current is None:
                     run.current = InFlight(index, cycle, cycle)
                 else:
                     run.following = InFlight(index, cycle + timing.refill_cycles)
 
-            # bound scan in index order
-            if run.scanned < len(run.locals) and cycle >= timing.scan_delay + timing.scan_cycles * run.scanned:
-                index = run.scanned
+            # bound scan
+            if run.scanned < len(run.scan_list) and cycle >= timing.scan_delay + timing.scan_cycles * run.scanned:
+                index = run.scan_list[run.scanned]
                 run.scanned += 1
+                run.reads.append((cycle, run.locals[index]))
                 if index in run.masked:
-                    pass
-                elif timing.protected_at_start and index in run.kept:
-                    # its bound is not written, so it is never pending and never picked again
                     pass
                 elif has_threshold and run.below(index, threshold):
                     run.pruned += 1
@@ -522,7 +574,8 @@ def estimate_query_cycles(bounds, scores, timing=None, allowed=None, protected=(
 
             # selector
             lead_reached = run.current is None or cycle >= run.current.start + timing.score_cycles - timing.pick_lead
-            if run.following is None and lead_reached and cycle >= timing.first_pick_cycles:
+            held = run.scanned < min(timing.first_pick_hold, len(run.scan_list))
+            if run.following is None and lead_reached and cycle >= timing.first_pick_cycles and not held:
                 choice = None
                 while run.queue:
                     _, _, index = heapq.heappop(run.queue)
@@ -537,6 +590,7 @@ def estimate_query_cycles(bounds, scores, timing=None, allowed=None, protected=(
                     if choice in run.picked:
                         raise RuntimeError(f"block {run.locals[choice]} picked twice in one query")
                     run.picked.add(choice)
+                    run.picks.append((cycle, run.locals[choice]))
                     ready = cycle + timing.refill_cycles if run.picked_any else cycle
                     run.picked_any = True
                     flight = InFlight(choice, ready)
@@ -547,7 +601,7 @@ def estimate_query_cycles(bounds, scores, timing=None, allowed=None, protected=(
                         run.following = flight
 
             root_history[partition].append(run.root())
-            if run.current or run.following or run.pending or run.scanned < len(run.locals):
+            if run.current or run.following or run.pending or run.scanned < len(run.scan_list):
                 active = True
 
         if not active:
@@ -563,6 +617,8 @@ def estimate_query_cycles(bounds, scores, timing=None, allowed=None, protected=(
         scored=[run.scored for run in runs],
         abandoned=[run.abandoned for run in runs],
         pruned=[run.pruned for run in runs],
+        reads=[run.reads for run in runs],
+        picks=[run.picks for run in runs],
     )
 
 
@@ -766,18 +822,163 @@ def newest_highest_workload():
     return bounds, list(bounds)
 
 
-def survivors(bounds, scores):
-    """Final threshold (the largest local root) and the blocks of each partition with a bound at or above it."""
+def survivors(bounds, scores, allowed=None):
+    """Final threshold (the largest local root) and the blocks of each partition with a bound at or above it.
+
+    With allowed given, only those blocks take part, as under the drop's mask.
+    """
+    allowed = set(range(len(bounds))) if allowed is None else set(allowed)
+    members = [[b for b in range(partition, len(bounds), PARTITIONS) if b in allowed]
+               for partition in range(PARTITIONS)]
     roots = []
-    for partition in range(PARTITIONS):
-        members = range(partition, len(scores), PARTITIONS)
-        ranked = sorted(((scores[b], b) for b in members), key=rank_key)
+    for blocks in members:
+        ranked = sorted(((scores[b], b) for b in blocks), key=rank_key)
         if len(ranked) >= RESULT_WORDS:
             roots.append(ranked[RESULT_WORDS - 1][0])
     threshold = max(roots) if roots else NO_THRESHOLD
-    counts = [sum(1 for b in range(partition, len(bounds), PARTITIONS) if bounds[b] >= threshold)
-              for partition in range(PARTITIONS)]
+    counts = [sum(1 for b in blocks if bounds[b] >= threshold) for blocks in members]
     return threshold, counts
+
+
+# block orders against scan orders
+
+BLOCK_ORDERS = ("random", "newest", "oldest", "middle", "bitrev worst")
+SHARES = ("tenth", "eighth")
+TENTH_THRESHOLD = 1000
+TENTH_SURVIVORS = (32, 25, 25, 25, 25, 25, 24, 24)
+
+
+def order_levels(order, seed=7):
+    """Each partition's local blocks ranked by score, level 0 the lowest and 255 the highest.
+
+    random shuffles each partition on its own, middle ranks the blocks nearest local 127.5 highest,
+    and bitrev worst gives local i the level bit_reverse(i), so that every block the bit-reversed
+    scan reads is the best read so far and the survivors (i = 7 mod 8) come last.
+    """
+    indices = range(LOCAL_BLOCKS)
+    if order == "newest":
+        levels = list(indices)
+    elif order == "oldest":
+        levels = [LOCAL_BLOCKS - 1 - i for i in indices]
+    elif order == "middle":
+        ranked = sorted(indices, key=lambda i: (abs(2 * i - (LOCAL_BLOCKS - 1)), i))
+        levels = [0] * LOCAL_BLOCKS
+        for rank, local in enumerate(ranked):
+            levels[local] = LOCAL_BLOCKS - 1 - rank
+    elif order == "bitrev worst":
+        levels = [bit_reverse(i) for i in indices]
+    elif order == "random":
+        generator = random.Random(seed)
+        result = []
+        for _ in range(PARTITIONS):
+            shuffled = list(indices)
+            generator.shuffle(shuffled)
+            result.append(shuffled)
+        return result
+    else:
+        raise ValueError(f"unknown block order: {order}")
+    return [list(levels) for _ in range(PARTITIONS)]
+
+
+def order_workload(order, share, seed=7):
+    """Bounds and scores of a full 2,048-block context whose scores follow a block order.
+
+    Every bound equals its block's score, and a partition's scores rise with the level that
+    order_levels gives. With share "eighth" the score of level v is round_sum(127 * (v - 128)),
+    as in the testbench's newest-blocks-highest query, so every partition's root is its level 224
+    at 381, the final threshold is 381 and levels 224 to 255 survive, 32 a partition (256 blocks,
+    12.5%). The newest order then equals newest_highest_workload().
+
+    With share "tenth" the score of level v in partition p is 1,000 + 4 * (v - 256 + k(p)), where
+    k = 32, 25, 25, 25, 25, 25, 24, 24. Partition 0 is then the only one with 32 scores at or
+    above 1,000, and its level 224 sets the final threshold at 1,000. Every other partition's
+    32nd score lies at least 28 below it, and its top k levels have bounds of 1,000 or more, so
+    205 blocks survive (10.0%).
+    """
+    levels = order_levels(order, seed)
+    scores = [0] * (PARTITIONS * LOCAL_BLOCKS)
+    for partition in range(PARTITIONS):
+        for local, level in enumerate(levels[partition]):
+            if share == "eighth":
+                score = round_sum(127 * (level - 128))
+            elif share == "tenth":
+                score = TENTH_THRESHOLD + 4 * (level - LOCAL_BLOCKS + TENTH_SURVIVORS[partition])
+            else:
+                raise ValueError(f"unknown share: {share}")
+            scores[global_block(partition, local)] = score
+    return list(scores), scores
+
+
+SHORT_CONTEXTS = (20, 100, 600)
+PACKED_NEWEST = (2, 4, 8)
+
+
+def packed_newest_queries(sequences, timing):
+    """One drop query a packed sequence, with the newest blocks of each sequence scoring highest.
+
+    Scores rise with the global block as in newest_highest_workload(), so they rise inside every
+    sequence too. The mask allows the sequence and its newest four blocks are protected.
+    """
+    bounds, scores = newest_highest_workload()
+    span = len(bounds) // sequences
+    results = []
+    for sequence in range(sequences):
+        first, end = span * sequence, span * (sequence + 1)
+        protected = [b for b in newest_blocks(end) if b >= first]
+        estimate = estimate_query_cycles(bounds[:end], scores[:end], timing, range(first, end), protected)
+        results.append(PackedQuery(sequence, first, end, estimate))
+    return results
+
+
+ORDER_COLUMNS = (
+    ("index", dict(scan_order="index")),
+    ("bitrev", dict(scan_order="bitrev")),
+    ("ends", dict(scan_order="ends")),
+    ("bitrev, hold 32", dict(scan_order="bitrev", first_pick_hold=32)),
+    ("bitrev, hold 64", dict(scan_order="bitrev", first_pick_hold=64)),
+)
+
+
+def order_rows():
+    """Name, survivors and the estimate of each row of the --orders table, one per column."""
+    share_names = {"tenth": "10%", "eighth": "12.5%"}
+    rows = []
+    for order in BLOCK_ORDERS:
+        for share in SHARES:
+            bounds, scores = order_workload(order, share)
+            estimates = [estimate_query_cycles(bounds, scores, FlowTiming(**settings))
+                         for _, settings in ORDER_COLUMNS]
+            rows.append((f"{order}, {share_names[share]}", sum(survivors(bounds, scores)[1]), estimates))
+
+    for blocks in SHORT_CONTEXTS:
+        bounds, scores = (values[:blocks] for values in newest_highest_workload())
+        estimates = [estimate_query_cycles(bounds, scores, FlowTiming(**settings))
+                     for _, settings in ORDER_COLUMNS]
+        rows.append((f"newest, {blocks} blocks", sum(survivors(bounds, scores)[1]), estimates))
+
+    bounds, scores = newest_highest_workload()
+    for sequences in PACKED_NEWEST:
+        estimates = []
+        for _, settings in ORDER_COLUMNS:
+            queries = packed_newest_queries(sequences, drop_timing(**settings))
+            estimates.append(max(queries, key=lambda q: q.estimate.cycles).estimate)
+        # every sequence has as many survivors as the first
+        span = len(bounds) // sequences
+        kept = sum(survivors(bounds[:span], scores[:span], range(span))[1])
+        rows.append((f"drop, {sequences} sequences, newest", kept, estimates))
+    return rows
+
+
+def print_orders(out):
+    out.write("Each scan order gives query cycles, the busiest partition's blocks scored, and the blocks scored in "
+              "partitions 0 to 7. Drop rows give the slowest sequence's query.\n")
+    out.write("block order, share | survivors | " + " | ".join(name for name, _ in ORDER_COLUMNS) + "\n")
+    for name, kept, estimates in order_rows():
+        cells = []
+        for estimate in estimates:
+            counts = [len(s) for s in estimate.scored]
+            cells.append(f"{estimate.cycles} {max(counts)} ({'/'.join(map(str, counts))})")
+        out.write(f"{name} | {kept} | " + " | ".join(cells) + "\n")
 
 
 def main(argv=None):
@@ -787,7 +988,12 @@ def main(argv=None):
     parser.add_argument("--drop", action="store_true", help="model the final drop's block mask")
     parser.add_argument("--packed", action="store_true", help="print the packed-sequence estimates")
     parser.add_argument("--case-newest", action="store_true", help="print the newest-blocks-highest estimate")
+    parser.add_argument("--orders", action="store_true", help="print block orders against scan orders")
     args = parser.parse_args(argv)
+
+    if args.orders:
+        print_orders(sys.stdout)
+        return 0
 
     if args.packed:
         print_packed(sys.stdout)
