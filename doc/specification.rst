@@ -150,19 +150,22 @@ Scan order
 The scan reads a partition's blocks in bit-reversed order of the local index.
 Scan position *c* (0 to 255) reads local block bitrev(*c*), the eight bits of
 *c* in reverse order, so a full table is read as 0, 128, 64, 192, 32, 160, 96,
-224, 16 and so on. After any 4\ *m* cycles the blocks read so far are spread
-evenly over the context, one in every 256 / *m* or so, whatever part of the
-context holds the best blocks. The selector can therefore offer a good block
-from its first pass, when the newest or the oldest blocks score highest, and
-no partition spends its early picks on old blocks while its survivors wait
-unscanned (section Throughput).
+224, 16 and so on. After 4\ *m* cycles the *m* blocks read so far are spread
+evenly over the partition's *n* blocks, about one in every *n* / *m*, so every
+contiguous part of the context is sampled early, whichever part holds the
+best blocks. The selector can therefore offer a good block from its first
+pass when the newest, the oldest or the middle blocks score highest, and no
+partition spends its early picks on old blocks while its survivors wait
+unscanned. Like any fixed order, this one has a worst case, which section
+Throughput gives.
 
 Positions whose block lies beyond the context are skipped, and a skip costs
 no cycle. With *n* blocks in the context and *k* the number of bits of
 *n* - 1, the scan steps its position by 2\ :sup:`8-k`, which reads bitrev over
-*k* bits of 0, 1, 2 and so on. Every even step lands below 2\ :sup:`k-1`,
-which is inside the context, so at most one step is skipped at a time, and the
-next position is ready within the four cycles of a block. For example, a
+*k* bits of 0, 1, 2 and so on. Every even multiple of the step reads a block
+below 2\ :sup:`k-1`, which is inside the context, so at most one position is
+skipped at a time, and the next position is ready within the four cycles of a
+block. A partition with a single block reads only position 0. For example, a
 partition with *n* = 20 reads 0, 16, 8, 4, 12, 2, 18, 10, 6, 14, 1, 17, 9, 5,
 13, 3, 19, 11, 7, 15. The last of the *n* reads marks its bound write as the
 scan's last.
@@ -1533,8 +1536,8 @@ read:
    picked without a scan (section Protected blocks).
 3. A find-first over the 256 bits taken in scan order (bit *c* of the search
    is the bit of local block bitrev(*c*)), in two registered stages, gives
-   the first block to read. The scan reads it at the fourth edge after the start, four
-   cycles later than the base reads block 0.
+   the first block to read. The scan reads it at the fourth edge after the start, two
+   cycles later than the base reads its first block.
 4. Each read clears the block's bit, and the find-first runs again on the
    remaining bits within the four cycles of the block, so the next read
    follows four cycles later.

@@ -2,7 +2,8 @@
 // is accumulated in flops and written through to all four SRAMs on every append. An append that
 // continues a block the accumulator does not hold (after a reset, say) first reads the block's words
 // and merges them, because the SRAMs keep their contents through a reset. A query scan reads one
-// block every four cycles for the bound scorer.
+// block every four cycles for the bound scorer, in bit-reversed order of the local index, so that the
+// blocks read early are spread over the whole context.
 module bounds_store (
   input  logic         clk,
   input  logic         rst,
@@ -29,10 +30,16 @@ module bounds_store (
 
   // Scan
   logic         scan_active;
+  logic [7:0]   scan_position;
+  logic [7:0]   scan_step;
+  logic [8:0]   scan_left;
   logic [7:0]   scan_index;
-  logic [7:0]   scan_final;
   logic [1:0]   scan_phase;
   logic         scan_read;
+  logic [7:0]   step_start;
+  logic [7:0]   next_near;
+  logic [7:0]   next_far;
+  logic [7:0]   next_position;
 
   logic [7:0]   append_index;
   logic         append_first;
@@ -99,6 +106,35 @@ module bounds_store (
     end
   end
 
+  // Scan order
+  // Position c reads local index bitrev(c). With k bits enough for the block
+  // count, the position steps by 2^(8-k), so the indices read are bitrev_k of
+  // 0, 1, 2 and so on. Every even multiple of the step gives an index below
+  // 2^(k-1), which is in the context, so at most one step is skipped and the
+  // skip costs no cycle. A single block (k = 0) needs no step and gets 0.
+  function automatic logic [7:0] reversed (input logic [7:0] value);
+    for (int b = 0; b < 8; b++) begin
+      reversed[b] = value[7 - b];
+    end
+  endfunction
+
+  always_comb begin
+    logic [7:0] last;
+    last = 8'(scan_count - 9'd1);
+    step_start = 8'd0;
+    for (int b = 0; b < 8; b++) begin
+      if (last[b]) begin
+        step_start = 8'd128 >> b;
+      end
+    end
+  end
+
+  assign scan_index = reversed(scan_position);
+  assign next_near = scan_position + scan_step;
+  assign next_far = scan_position + {scan_step[6:0], 1'b0};
+  // The block count holds for the whole query, so it is not copied here
+  assign next_position = ({1'b0, reversed(next_near)} < scan_count) ? next_near : next_far;
+
   // Scan reads, one block every four cycles
   assign scan_read = scan_active & (scan_phase == 2'd0);
 
@@ -107,17 +143,19 @@ module bounds_store (
       scan_active <= 1'b0;
     end else if (scan_start) begin
       scan_active <= scan_count != 9'd0;
-    end else if (scan_read & (scan_index == scan_final)) begin
+    end else if (scan_read & (scan_left == 9'd1)) begin
       scan_active <= 1'b0;
     end
     if (scan_start) begin
-      scan_index <= 8'd0;
+      scan_position <= 8'd0;
+      scan_step <= step_start;
+      scan_left <= scan_count;
       scan_phase <= 2'd0;
-      scan_final <= 8'(scan_count - 9'd1);
     end else if (scan_active) begin
       scan_phase <= scan_phase + 2'd1;
       if (scan_read) begin
-        scan_index <= scan_index + 8'd1;
+        scan_position <= next_position;
+        scan_left <= scan_left - 9'd1;
       end
     end
   end
@@ -130,7 +168,7 @@ module bounds_store (
     end
     if (scan_read) begin
       word_index <= scan_index;
-      word_last <= scan_index == scan_final;
+      word_last <= scan_left == 9'd1;
     end
   end
 

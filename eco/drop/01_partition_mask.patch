@@ -198,17 +198,18 @@
  
 --- a/rtl/bounds_store.sv
 +++ b/rtl/bounds_store.sv
-@@ -2,7 +2,8 @@
+@@ -2,8 +2,8 @@
  // is accumulated in flops and written through to all four SRAMs on every append. An append that
  // continues a block the accumulator does not hold (after a reset, say) first reads the block's words
  // and merges them, because the SRAMs keep their contents through a reset. A query scan reads one
--// block every four cycles for the bound scorer.
-+// allowed block every four cycles for the bound scorer, each found by a two-stage find-first over the
-+// running mask, whose bit it then clears.
+-// block every four cycles for the bound scorer, in bit-reversed order of the local index, so that the
+-// blocks read early are spread over the whole context.
++// allowed block every four cycles for the bound scorer, in bit-reversed order of the local index, each
++// found by a two-stage find-first over the running mask, whose bit it then clears.
  module bounds_store (
    input  logic         clk,
    input  logic         rst,
-@@ -11,7 +12,10 @@
+@@ -12,7 +12,10 @@
    input  logic [255:0] append_key,
    output logic         append_accept,
    input  logic         scan_start,
@@ -220,34 +221,70 @@
    output logic         idle,
    output logic         word_valid,
    output logic [7:0]   word_index,
-@@ -29,11 +33,17 @@
+@@ -30,16 +33,17 @@
  
    // Scan
    logic         scan_active;
+-  logic [7:0]   scan_position;
+-  logic [7:0]   scan_step;
+-  logic [8:0]   scan_left;
 -  logic [7:0]   scan_index;
--  logic [7:0]   scan_final;
    logic [1:0]   scan_phase;
    logic         scan_read;
- 
+-  logic [7:0]   step_start;
+-  logic [7:0]   next_near;
+-  logic [7:0]   next_far;
+-  logic [7:0]   next_position;
++
 +  // Find-first: each quarter's lowest set bit, then the lowest quarter
++  logic [255:0] scan_order;
 +  logic [3:0]   quarter_any;
 +  logic [3:0]   quarter_more;
 +  logic [5:0]   quarter_first [4];
 +  logic [1:0]   first_quarter;
 +  logic [7:0]   first_index;
 +  logic         first_more;
-+
+ 
    logic [7:0]   append_index;
    logic         append_first;
-   logic         append_hit;
-@@ -99,26 +109,73 @@
+@@ -106,57 +110,86 @@
      end
    end
  
--  // Scan reads, one block every four cycles
+-  // Scan order
+-  // Position c reads local index bitrev(c). With k bits enough for the block
+-  // count, the position steps by 2^(8-k), so the indices read are bitrev_k of
+-  // 0, 1, 2 and so on. Every even multiple of the step gives an index below
+-  // 2^(k-1), which is in the context, so at most one step is skipped and the
+-  // skip costs no cycle. A single block (k = 0) needs no step and gets 0.
 +  // Find-first over the running mask, registered after each stage. A read
 +  // clears its bit at the read edge, so the result for the next block is
 +  // ready two cycles later, within the block's four cycles.
+   function automatic logic [7:0] reversed (input logic [7:0] value);
+     for (int b = 0; b < 8; b++) begin
+       reversed[b] = value[7 - b];
+     end
+   endfunction
+ 
++  // Position c of the search holds the bit of local index bitrev(c)
+   always_comb begin
+-    logic [7:0] last;
+-    last = 8'(scan_count - 9'd1);
+-    step_start = 8'd0;
+-    for (int b = 0; b < 8; b++) begin
+-      if (last[b]) begin
+-        step_start = 8'd128 >> b;
+-      end
++    for (int c = 0; c < 256; c++) begin
++      scan_order[c] = scan_bits[reversed(8'(c))];
+     end
+   end
+ 
+-  assign scan_index = reversed(scan_position);
+-  assign next_near = scan_position + scan_step;
+-  assign next_far = scan_position + {scan_step[6:0], 1'b0};
+-  // The block count holds for the whole query, so it is not copied here
+-  assign next_position = ({1'b0, reversed(next_near)} < scan_count) ? next_near : next_far;
 +  function automatic logic [5:0] lowest_set (input logic [63:0] bits);
 +    logic [31:0] half32;
 +    logic [15:0] half16;
@@ -264,11 +301,12 @@
 +    lowest_set[1] = half4[1:0] == 2'd0;
 +    lowest_set[0] = lowest_set[1] ? !half4[2] : !half4[0];
 +  endfunction
-+
+ 
+-  // Scan reads, one block every four cycles
 +  always_ff @(posedge clk) begin
 +    for (int q = 0; q < 4; q++) begin
 +      logic [63:0] bits;
-+      bits = scan_bits[64 * q +: 64];
++      bits = scan_order[64 * q +: 64];
 +      quarter_any[q] <= bits != 64'd0;
 +      quarter_more[q] <= (bits & (bits - 64'd1)) != 64'd0;
 +      quarter_first[q] <= lowest_set(bits);
@@ -288,7 +326,7 @@
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    first_index <= {first_quarter, quarter_first[first_quarter]};
++    first_index <= reversed({first_quarter, quarter_first[first_quarter]});
 +    first_more <= quarter_more[first_quarter] | ((quarter_any & (quarter_any - 4'd1)) != 4'd0);
 +  end
 +
@@ -305,36 +343,38 @@
        scan_active <= 1'b0;
      end else if (scan_start) begin
 -      scan_active <= scan_count != 9'd0;
--    end else if (scan_read & (scan_index == scan_final)) begin
+-    end else if (scan_read & (scan_left == 9'd1)) begin
 +      scan_active <= !scan_none;
 +    end else if (scan_read & !first_more) begin
        scan_active <= 1'b0;
      end
      if (scan_start) begin
--      scan_index <= 8'd0;
+-      scan_position <= 8'd0;
+-      scan_step <= step_start;
+-      scan_left <= scan_count;
 -      scan_phase <= 2'd0;
--      scan_final <= 8'(scan_count - 9'd1);
 +      scan_phase <= 2'd2;
      end else if (scan_active) begin
        scan_phase <= scan_phase + 2'd1;
 -      if (scan_read) begin
--        scan_index <= scan_index + 8'd1;
+-        scan_position <= next_position;
+-        scan_left <= scan_left - 9'd1;
 -      end
      end
    end
  
-@@ -129,8 +186,8 @@
+@@ -167,8 +200,8 @@
        word_valid <= scan_read;
      end
      if (scan_read) begin
 -      word_index <= scan_index;
--      word_last <= scan_index == scan_final;
+-      word_last <= scan_left == 9'd1;
 +      word_index <= first_index;
 +      word_last <= !first_more;
      end
    end
  
-@@ -147,7 +204,7 @@
+@@ -185,7 +218,7 @@
      end else if (miss_read) begin
        sram_addr = append_index;
      end else begin
