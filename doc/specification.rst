@@ -447,6 +447,139 @@ beats already requested for an abandoned block have arrived, so the case can
 take up to one round trip more, about 4,401 cycles. The testbench's sustained
 workload (``+test=workload``) measures the real figure.
 
+Block order and the scan
+------------------------
+
+Until the scan has read a block, the selector cannot offer it, and until some
+heap holds 32 scores nothing can prune the blocks that it does offer. A
+partition picks a block about every 128 cycles while the scan reads 32, so
+the picks made during the 1,024-cycle scan are decided by which blocks the
+scan has reached. In index order a query whose newest blocks score highest
+made every partition pick about seven old blocks before its survivors, and
+took 5,169 cycles in the testbench (run record 050). The bit-reversed order
+(section Scan order) samples every contiguous part of the context from the
+start, so the survivors of the newest, the oldest or the middle blocks are
+within reach from the first pick.
+
+The table gives the model's figures for both orders. At a tenth surviving,
+partition P holds the 32 blocks that set the final threshold and the others
+hold 24 or 25 survivors each (205 in all). At 12.5% every partition holds 32
+(the testbench's newest-blocks query). Bounds equal scores, and the short
+contexts and packed sequences score their newest blocks highest. The model
+picks local block 0 at cycle 0, before the scan has read anything else, so
+its figures are up to one block above the testbench's.
+
+.. list-table:: Query cycles by block order, with the busiest partition's blocks in brackets (reference model, ``python3 model/tropicbird_model.py --orders``)
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - Block order
+     - Share surviving
+     - Survivors
+     - Index order (release 1.2)
+     - Bit-reversed order
+   * - Random permutation
+     - 10%
+     - 205
+     - 4,375 (33)
+     - 4,375 (33)
+   * - Random permutation
+     - 12.5%
+     - 256
+     - 4,374 (33)
+     - 4,374 (33)
+   * - Newest blocks highest
+     - 10%
+     - 205
+     - 5,271 (40)
+     - 4,375 (33)
+   * - Newest blocks highest
+     - 12.5%
+     - 256
+     - 5,271 (40)
+     - 4,375 (33)
+   * - Oldest blocks highest
+     - 10%
+     - 205
+     - 4,247 (32)
+     - 4,247 (32)
+   * - Oldest blocks highest
+     - 12.5%
+     - 256
+     - 4,247 (32)
+     - 4,247 (32)
+   * - Middle of the context highest
+     - 10%
+     - 205
+     - 4,759 (36)
+     - 4,375 (33)
+   * - Middle of the context highest
+     - 12.5%
+     - 256
+     - 4,759 (36)
+     - 4,375 (33)
+   * - Worst order for the bit-reversed scan
+     - 10%
+     - 205
+     - 4,375 (33)
+     - 5,271 (40)
+   * - Worst order for the bit-reversed scan
+     - 12.5%
+     - 256
+     - 4,375 (33)
+     - 5,271 (40)
+   * - Newest highest, 20-block context
+     - all
+     - 20
+     - 534 (3)
+     - 534 (3)
+   * - Newest highest, 100-block context
+     - all
+     - 100
+     - 1,814 (13)
+     - 1,814 (13)
+   * - Newest highest, 600-block context
+     - 
+     - 256
+     - 4,503 (34)
+     - 4,375 (33)
+   * - Drop, 2 sequences, newest highest in each
+     - 
+     - 256
+     - 4,631 (35)
+     - 4,247 (32)
+   * - Drop, 4 sequences, newest highest in each
+     - 
+     - 256
+     - 4,375 (33)
+     - 4,247 (32)
+   * - Drop, 8 sequences, newest highest in each
+     - 
+     - 256
+     - 4,247 (32)
+     - 4,247 (32)
+
+The goal of at most 4,499 cycles covers random block scores and every order
+in which the survivors fill one contiguous part of the context (the newest,
+the oldest or the middle blocks, at any length of context), and packed
+sequences in the final drop. It does not cover every order. Any fixed scan
+order has a worst case, in which the survivors are the blocks that it reads
+last. For the bit-reversed order these are the local blocks *i* with
+*i* mod 8 = 7, and when every block that the scan reads ranks above all that
+it has read before, each partition picks eight poor blocks before its first
+survivor and the query takes 5,271 cycles (40 blocks). In tokens such a
+query favours the last 512 tokens of every 4,096 across the whole context,
+and survivors gathered in another class of *i* mod 8 cost less but can
+still miss the goal.
+
+Holding the first pick until the scan has written 32 bounds removes the one
+poor first pick (4,371 cycles for every full-context row above but the worst
+order, in the model's hold columns) and costs 124 cycles, so it gains nothing
+on average. A hold of 64 bounds gives
+4,499 cycles exactly. Neither helps the worst order (5,267 cycles), because
+each cycle of the hold is a cycle of lost scoring. The design therefore
+picks as soon as the first pass of the selector offers a block.
+
 Key stream and key buffer
 -------------------------
 
@@ -1558,10 +1691,13 @@ sees it. The heap, the selector, the bound table and the prune comparator keep
 their base logic. A masked block needs no defined bound, so its SRAM words may
 never have been written, and its keys in the memory fabric may hold anything.
 
-Skipping masked blocks in the scan is needed for the query time. If the scan
-read every block of the context at the base's cadence, the last of four
-packed sequences would wait 768 cycles for the scan to reach its first block,
-and its query would take 4,850 cycles instead of 4,248 (section Query time).
+Skipping masked blocks in the scan was needed for the query time in index
+order. If that scan read every block of the context at the base's cadence,
+the last of four packed sequences would wait 768 cycles for the scan to reach
+its first block, and its query would take 4,850 cycles instead of 4,248
+(section Query time). In the bit-reversed order the same query takes 4,248
+cycles either way, and the skip only makes the scan shorter, which helps
+short sequences most.
 
 Protected blocks
 ----------------
@@ -1649,7 +1785,10 @@ The figures below come from the reference model's block-level estimate
 lanes, 128 cycles a block). Scores are a random permutation of the blocks and
 every bound equals its block's score, like the testbench's sustained
 workload. The context holds 2,048 blocks shared by equal sequences in
-contiguous runs, and each sequence is queried once with *L* at its end.
+contiguous runs, and each sequence is queried once with *L* at its end. The
+model scans in the index order of release 1.2 here. Release 1.3's
+bit-reversed order gives the same figures for these random scores, except
+where the scan reads masked blocks (last row).
 
 The base's estimate folds the time from the start to the first pick into its
 150 cycles of overhead and lets every partition pick its first block at once.
@@ -1699,6 +1838,9 @@ cycles (run record 003).
      - 33
    * - Drop, 4 sequences, scan reading masked blocks
      - 4,850
+     - 32
+   * - The same, bit-reversed scan
+     - 4,248
      - 32
 
 .. list-table:: Slowest query over 20 workload seeds (reference model, ``--packed``)

@@ -318,6 +318,15 @@ def test_case_five_needs_the_abandon_rule():
     assert 0 in [b % 8 for b in early.abandoned[0]]
 
 
+def test_case_five_needs_the_abandon_rule_in_bitrev_order():
+    bounds, scores = case_five_workload(order="bitrev")
+    late = estimate_query_cycles(bounds, scores, release_1_3_timing(abandon=False))
+    early = estimate_query_cycles(bounds, scores, release_1_3_timing(abandon=True))
+    assert late.cycles > 4499
+    assert early.cycles <= 4499
+    assert 0 in [b % 8 for b in early.abandoned[0]]
+
+
 def test_eight_lanes_floor():
     bounds, scores = floor_workload()
     estimate = estimate_query_cycles(bounds, scores, FlowTiming(lanes=8))

@@ -664,9 +664,14 @@ def run_commands(lines, out, masking=False):
             raise ValueError(f"line {number}: cannot read '{line}'")
 
 
-def case_five_workload(seed=5):
-    """Bounds and scores of the one-poor-pick case: 205 survivors, 32 of them in partition 0."""
+def case_five_workload(seed=5, order="index"):
+    """Bounds and scores of the one-poor-pick case: 205 survivors, 32 of them in partition 0.
+
+    The survivors sit at every eighth position of the given scan order, starting at position 1,
+    and position 0 (local 0 in every order) holds P's poor block.
+    """
     generator = random.Random(seed)
+    sequence = scan_sequence(order, LOCAL_BLOCKS)
     threshold = 1000
     survivors_per_partition = [32, 25, 25, 25, 25, 25, 24, 24]
     bounds = [0] * (PARTITIONS * LOCAL_BLOCKS)
@@ -674,7 +679,7 @@ def case_five_workload(seed=5):
     for partition, count in enumerate(survivors_per_partition):
         # spread the survivors so that each early pick after local 0 finds one scanned
         spacing = LOCAL_BLOCKS // count
-        chosen = {1 + spacing * j for j in range(count)}
+        chosen = {sequence[1 + spacing * j] for j in range(count)}
         for local in range(LOCAL_BLOCKS):
             block = global_block(partition, local)
             if local in chosen:
@@ -690,10 +695,10 @@ def case_five_workload(seed=5):
             # P's first scanned block is poor, and its best loser sits just below T
             bounds[global_block(0, 0)] = 600
             scores[global_block(0, 0)] = 400
-            runner_up = global_block(0, 2)
+            runner_up = global_block(0, sequence[2])
             bounds[runner_up] = threshold - 1
             scores[runner_up] = threshold - 50
-    scores[global_block(0, 1)] = threshold
+    scores[global_block(0, sequence[1])] = threshold
     return bounds, scores
 
 
@@ -768,6 +773,7 @@ PACKED_CASES = [
     ("  same, protected blocks picked by bound on their scan", 4, True, {"poor_newest": True},
      drop_timing(protected_at_start=False, protected_first=False)),
     ("drop, 4 sequences, scan reads masked blocks", 4, True, {}, drop_timing(scan_skips_masked=False)),
+    ("  same, bit-reversed scan", 4, True, {}, release_1_3_timing(drop=True, scan_skips_masked=False)),
     ("base, 1 sequence, bounds up to 200 above the score", 1, False, {"slack": 200}, FlowTiming()),
     ("  same, selector start counted", 1, False, {"slack": 200}, FlowTiming(**BASE_START_COUNTED)),
     ("drop, 4 sequences, bounds up to 200 above the score", 4, True, {"slack": 200}, drop_timing()),
@@ -1000,12 +1006,13 @@ def main(argv=None):
         return 0
 
     if args.case_five:
-        bounds, scores = case_five_workload()
-        for abandon in (False, True):
-            estimate = estimate_query_cycles(bounds, scores, FlowTiming(abandon=abandon))
-            counts = " ".join(str(len(s)) for s in estimate.scored)
-            print(f"abandon={int(abandon)} query_cycles={estimate.cycles} scored={counts} "
-                  f"abandoned={sum(len(a) for a in estimate.abandoned)}")
+        for order in ("index", "bitrev"):
+            bounds, scores = case_five_workload(order=order)
+            for abandon in (False, True):
+                estimate = estimate_query_cycles(bounds, scores, FlowTiming(abandon=abandon, scan_order=order))
+                counts = " ".join(str(len(s)) for s in estimate.scored)
+                print(f"scan={order} abandon={int(abandon)} query_cycles={estimate.cycles} scored={counts} "
+                      f"abandoned={sum(len(a) for a in estimate.abandoned)}")
         return 0
 
     if args.case_newest:
