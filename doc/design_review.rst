@@ -287,3 +287,70 @@ latches are not scan cells. The findings below change the plan.
      - Low
      - The interface document states both conditions on the ``clk`` waveform.
      - Timing in ``func`` and ``shift``. No run varies the duty cycle
+
+Review of the bit-reversed scan
+===============================
+
+The plan for release 1.3, which moves the bound scan from index order to
+bit-reversed order of the local index in both revisions, was reviewed against
+the specification's sections Bound table and best-first selection, Threshold,
+prune and abandon, Throughput, and the final drop's mask scan and protected
+blocks. The review read the plan and the RTL change before the change was
+committed. It simulated the base's scan position logic against an enumeration
+for every block count from 0 to 256, with resets in mid-scan and back-to-back
+queries, and the drop's mask scan over 639 queries with six kinds of mask,
+random ``part_id`` and contexts of 0 to 2,048 blocks. Both agreed in every case,
+and each harness failed on three planted faults. The result does not depend on
+the scan order, because a pruned or abandoned block ranks behind at least 32
+others whatever the order. The review did not run the testbench, gate-level
+simulation, synthesis or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - S1
+     - The plan did not restate the query time. Every fixed order has a worst case, and for the new order the survivors at local blocks *i* mod 8 = 7 give 5,271 cycles, as newest-highest did in index order. The one-poor-pick example placed its survivors for index order and gave 4,890 cycles in the new one.
+     - High
+     - The Throughput section gives the model's table for both orders, states the orders that the goal covers and the worst order. The one-poor-pick case places its survivors by scan position and gives 4,378 cycles in either order.
+     - ``pytest model``, and the block-order testbench's runs of the middle-highest and worst orders
+   * - S2
+     - The mutant-proof case for ``word_last`` stuck at 1 named the removed ``scan_final`` and no longer applied, so the proof check would fail.
+     - High
+     - The case follows the new code.
+     - ``make check-mutant-proofs``
+   * - M1
+     - The reason given for skipping masked blocks (4,850 cycles against 4,248) holds only in index order. In the new order the query takes 4,248 cycles either way.
+     - Low
+     - The final drop's section says so, and the packed table has the row.
+     - ``--packed``
+   * - M2
+     - The drop's first read comes two cycles after the base's, not four, as the specification said before this release.
+     - Low
+     - The text says two cycles.
+     - The review's simulation
+   * - M3
+     - The wording of the skip rule and of the spread of the early reads was loose for contexts under 256 blocks and for a single block.
+     - Low
+     - Both are restated in section Scan order and in the RTL.
+     - None needed
+   * - M4
+     - No assertion checks that a scan read never meets an append's write or miss read at the SRAM port. In the drop such a collision would skip a block without notice.
+     - Low
+     - None. It holds by construction, because appends are taken only while no query runs, a query starts only with the bounds store idle, and the scan ends before the partition can finish.
+     - Not covered by a check
+   * - M5
+     - The model's existing figures used index order by default.
+     - Low
+     - The new table names both orders, and the packed table says which order it uses.
+     - ``--orders``, ``--packed``
+   * - M6
+     - A copy of the block count in the bounds store duplicated ``local_blocks``, which holds for the whole query.
+     - Low
+     - The copy was removed.
+     - The review's simulation, the locked testbench
