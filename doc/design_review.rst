@@ -353,4 +353,4 @@ simulation, synthesis or sign-off.
      - A copy of the block count in the bounds store duplicated ``local_blocks``, which holds for the whole query.
      - Low
      - The copy was removed.
-     - The review's simulation, the locked testbench
+     - The locked testbench, run after the change
