@@ -57,11 +57,14 @@ global_route -start_incremental
 # footprint and pins, wherever the cell's setup slack stays above that margin.
 # It goes in steps of slack, from the largest; a step that leaves an endpoint
 # under the margin, or a pin over its slew or load limit, is taken back on
-# the cells of those paths. Cells that the timer leaves untimed, and clock
-# nets, stay as they are. Hold repair follows and sees the slower cells.
+# the cells of those paths. When the routed level starts under the margin,
+# a step is kept as long as the worst slack stays at that start. Cells that
+# the timer leaves untimed, and clock nets, stay as they are. Hold repair
+# follows and sees the slower cells.
 proc vt_recover {margin steps} {
     set block [ord::get_db_block]
     set swapped 0
+    set floor [expr {min($margin, [worst_slack -max]) - 0.05}]
     foreach step $steps {
         set batch [dict create]
         foreach inst [$block getInsts] {
@@ -104,7 +107,7 @@ proc vt_recover {margin steps} {
                 dict unset batch $name
             }
         }
-        if {[worst_slack -max] < $margin || [llength [vt_limit_pins]]} {
+        if {[worst_slack -max] < $floor || [llength [vt_limit_pins]]} {
             dict for {name master} $batch { replace_cell $name $master }
             set batch [dict create]
         }
