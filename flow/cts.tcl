@@ -136,6 +136,25 @@ if {[llength $early_flops]} {
     if {$region_group ne "NULL"} {
         foreach buffer $buffers { $region_group addInst $buffer }
     }
+
+    # Tree root beside the clock pin
+    # The port's driver sees all the wire on the clock pin's net, and the
+    # early branch pays for it in full. The tree builder's root may not stand
+    # in the early region, so it was legalized at the region's far end, 35 um
+    # up the edge. It joins the region's group and moves next to the pin,
+    # where its own drive takes that wire. The early root stays among its
+    # leaves, because a trunk from the pin puts that wire ahead of every leaf
+    # and was slower at the fast corner.
+    set port_box [[$block findBTerm $clock_port] getBBox]
+    set pin_x [expr {max([$port_box xMin], [[$block getCoreArea] xMin])}]
+    set pin_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $root} continue
+        $inst setLocation $pin_x $pin_y
+        $inst setPlacementStatus PLACED
+        if {$region_group ne "NULL"} { $region_group addInst $inst }
+    }
     global_connect
     detailed_placement
     set_dont_touch [get_cells clock_early_*]
