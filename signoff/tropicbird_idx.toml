@@ -16,6 +16,12 @@ lef = "build/idx_partition/views/idx_partition.lef"
 gds = "build/idx_partition/final.gds"
 lib = { slow = "build/idx_partition/views/idx_partition_ss.lib", typical = "build/idx_partition/views/idx_partition_tt.lib", fast = "build/idx_partition/views/idx_partition_ff.lib" }
 
+# Query time for set orders of the block scores, each run on one filled context
+[[extra_bench]]
+top = "block_order_tb"
+files = ["tb/idx_reference_pkg.sv", "checks/block_order_tb.sv"]
+plusargs = ["+order=all"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -28,6 +28,12 @@ start = "$base/tropicbird_idx/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the drop adds no pins and keeps the top's outline and pin places, so that both revisions fit the same neighbours"
 
+# Query time for set orders of the block scores, each run on one filled context
+[[extra_bench]]
+top = "block_order_tb"
+files = ["$drop/src/tb/idx_reference_pkg.sv", "$drop/src/checks/block_order_tb.sv"]
+plusargs = ["+order=all", "+order=packed"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
