@@ -218,7 +218,8 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(level)-gds ; signoff run si
 # (-k), so every verdict is written; the exit status is still a failure if
 # any step failed.
 OWN_CHECKS = $(foreach level,$(LEVELS),check-floorplan-$(level) check-scan-shift-$(level) check-vt-share-$(level)) \
-    check-flat-timing check-port-skew check-reset-x check-bench-4state check-intake-assertions
+    check-flat-timing check-port-skew check-reset-x check-bench-4state check-intake-assertions \
+    check-block-order check-block-order-gates
 
 .PHONY: signoff signoff-base handoff
 signoff:
@@ -270,6 +271,7 @@ handoff:
 # Equivalence, the project's own checks and CI
 include tools/equiv.mk
 include checks/checks.mk
+include checks/block_order.mk
 include checks/ci.mk
 
 clean:

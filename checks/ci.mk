@@ -23,7 +23,8 @@ CI_STEPS := $(addprefix mutants-,tropicbird_idx idx_partition) \
     place-tropicbird_idx early-tropicbird_idx \
     $(addprefix equiv-,$(CI_LEVELS)) equiv-fault-idx_partition \
     $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix floorplan-faults-,$(CI_LEVELS)) floorplan-settings-fault \
-    reset-x reset-x-short reset-x-fault reset-gate-fault bench-4state model
+    reset-x reset-x-short reset-x-fault reset-gate-fault bench-4state model \
+    block-order block-order-faults
 
 # One step: $(1) name, $(2) command. The output goes to the step's log, and
 # a line with the verdict and time goes to the results.
@@ -52,6 +53,13 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
+
+# Query time for set orders of the block scores, and the bench against its planted faults
+ci-block-order:
+	$(call ci_step,block-order,$(MAKE) --no-print-directory check-block-order BLOCK_ORDER_JOBS=$(CI_THREADS))
+
+ci-block-order-faults:
+	$(call ci_step,block-order-faults,$(MAKE) --no-print-directory check-block-order-faults BLOCK_ORDER_JOBS=$(CI_THREADS))
 
 # Function
 ci-bench-4state:
