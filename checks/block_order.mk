@@ -4,7 +4,7 @@
 # the final drop's patched copy.
 BLOCK_ORDER_DIR    = $(CHECKS_DIR)/block_order
 BLOCK_ORDER_BENCH := checks/block_order_tb.sv
-BLOCK_ORDER_RUNS   = random newest oldest middle worst short $(if $(filter drop,$(REVISION)),packed)
+BLOCK_ORDER_RUNS   = random newest oldest middle worst short partial $(if $(filter drop,$(REVISION)),packed)
 BLOCK_ORDER_JOBS  ?= 4
 
 # One run: $(1) plusargs, $(2) sources with the bench, $(3) log. The run's

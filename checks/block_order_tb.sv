@@ -677,6 +677,33 @@ module block_order_tb;
     end
   endtask
 
+  // Contexts that end partway through every partition, newest blocks highest. Each length puts
+  // the partitions' block counts in one range of the scan's step (2 to 137 blocks, steps of 128
+  // down to 1), mostly off a power of two, so that the scan skips positions beyond the context.
+  int partial_lengths [11] = '{1300, 2500, 5000, 10000, 20000, 33281, 38401, 40000, 65024, 66000, 70000};
+
+  // Every partition holds a block beyond the longest partial context.
+  function automatic int partial_fill_blocks();
+    int blocks;
+    blocks = 0;
+    foreach (partial_lengths[i]) if (blocks_in_context(partial_lengths[i]) > blocks) blocks = blocks_in_context(partial_lengths[i]);
+    return PARTITIONS * ((blocks + PARTITIONS - 1) / PARTITIONS + 1);
+  endfunction
+
+  task automatic run_partial_contexts();
+    int cycles;
+    int busiest;
+    foreach (partial_lengths[i]) begin
+      string label;
+      int blocks;
+      blocks = blocks_in_context(partial_lengths[i]);
+      label = $sformatf("newest highest, L = %0d (%0d to %0d blocks a partition)", partial_lengths[i],
+                        blocks / PARTITIONS, (blocks + PARTITIONS - 1) / PARTITIONS);
+      run_query(label, partial_lengths[i], order_query(NEWEST_ORDER, 1'b1), cycles, busiest);
+      add_summary(label, cycles, busiest, "");
+    end
+  endtask
+
   // Final drop: masks for packed sequences, loaded in the order that the interface document
   // gives (section Final drop). The master writes the words that change and reads MASK_LOADED.
   // A 0 there sends it through a full load of the 64 words, after which it sets the flag.
@@ -785,11 +812,33 @@ module block_order_tb;
     $finish;
   end
 
+  // Both resets from the start, each at its minimum length. Each reset has a process of its own,
+  // because the sign-off build of this bench fails on a fork in the main sequence.
+  int resets_released = 0;
+
+  initial begin : clock_reset
+    #(0.05);
+    rst_n = 1'b0;
+    #(period_ns * CLOCK_RESET_CYCLES);
+    clear_of_edges();
+    rst_n = 1'b1;
+    resets_released++;
+  end
+
+  initial begin : config_reset
+    #(0.05);
+    cfg_rst_n = 1'b0;
+    #(config_period_ns * CONFIG_RESET_CYCLES);
+    clear_of_edges();
+    cfg_rst_n = 1'b1;
+    resets_released++;
+  end
+
   // main sequence
   initial begin
     string parts[$];
     int start;
-    bit full_context;
+    int fill_blocks;
     bit known;
     logic [31:0] value;
 
@@ -813,26 +862,14 @@ module block_order_tb;
         start = i + 1;
       end
     end
-    full_context = 1'b0;
-    foreach (parts[i]) if (parts[i] != "short") full_context = 1'b1;
+    fill_blocks = 264;
+    foreach (parts[i]) begin
+      if (parts[i] == "partial" && fill_blocks < partial_fill_blocks()) fill_blocks = partial_fill_blocks();
+      else if (parts[i] != "short" && parts[i] != "partial") fill_blocks = BLOCKS_MAX;
+    end
     $display("orders %s, fraction %s, seed %0d, clk period %0.3f ns", order_list, fraction, seed, period_ns);
 
-    // both resets from the start, each at its minimum length
-    #(0.05);
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    fork
-      begin
-        #(period_ns * CLOCK_RESET_CYCLES);
-        clear_of_edges();
-        rst_n = 1'b1;
-      end
-      begin
-        #(config_period_ns * CONFIG_RESET_CYCLES);
-        clear_of_edges();
-        cfg_rst_n = 1'b1;
-      end
-    join
+    wait (resets_released == 2);
     repeat (10) @(posedge cfg_clk);
 
     // revision
@@ -844,7 +881,7 @@ module block_order_tb;
     if (drop_revision) check_register(MASK_LOADED_REGISTER, 32'd0);
 
     build_keys();
-    fill_context(full_context ? BLOCKS_MAX : 264);
+    fill_context(fill_blocks);
 
     foreach (parts[i]) begin
       known = 1'b0;
@@ -857,6 +894,10 @@ module block_order_tb;
       if (parts[i] == "short") begin
         known = 1'b1;
         run_short_contexts();
+      end
+      if (parts[i] == "partial") begin
+        known = 1'b1;
+        run_partial_contexts();
       end
       if (parts[i] == "packed") begin
         known = 1'b1;

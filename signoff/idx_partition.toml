@@ -10,6 +10,18 @@ gds = "build/idx_partition/final.gds"
 name = "fakeram_256x128"
 model = ["rtl/fakeram_256x128_model.sv"]
 
+# Contexts that end partway through every partition, so that the bound scan
+# skips positions beyond the context, with the partitions inside the top as in
+# the main bench
+[[extra_bench]]
+top = "block_order_tb"
+files = ["rtl/sync_cell.sv", "rtl/reset_sync.sv", "rtl/port_skid.sv", "rtl/stream_fifo.sv",
+         "rtl/proj_intake.sv", "rtl/key_stream.sv", "rtl/threshold_net.sv", "rtl/result_merge.sv",
+         "rtl/reg_port.sv", "rtl/reg_bridge.sv", "rtl/slice_regs.sv", "rtl/tropicbird_idx.sv",
+         "tb/idx_reference_pkg.sv", "checks/block_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+order=partial"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -22,6 +22,19 @@ start = "$base/idx_partition/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the drop adds no pins and keeps the partition's outline and pin places, so that both revisions fit one top floorplan"
 
+# Contexts that end partway through every partition, so that the bound scan
+# skips positions beyond the context, with the partitions inside the top as in
+# the main bench
+[[extra_bench]]
+top = "block_order_tb"
+files = ["$drop/src/rtl/sync_cell.sv", "$drop/src/rtl/reset_sync.sv", "$drop/src/rtl/port_skid.sv",
+         "$drop/src/rtl/stream_fifo.sv", "$drop/src/rtl/proj_intake.sv", "$drop/src/rtl/key_stream.sv",
+         "$drop/src/rtl/threshold_net.sv", "$drop/src/rtl/result_merge.sv", "$drop/src/rtl/reg_port.sv",
+         "$drop/src/rtl/reg_bridge.sv", "$drop/src/rtl/slice_regs.sv", "$drop/src/rtl/tropicbird_idx.sv",
+         "$drop/src/tb/idx_reference_pkg.sv", "$drop/src/checks/block_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+order=partial"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
