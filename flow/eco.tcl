@@ -51,6 +51,14 @@ report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock
 # routed again.
 global_route -start_incremental
 
+# Setup repair on the extraction
+# A level that sets eco_setup_margin repairs the endpoints left under it on
+# the extracted routes, before the threshold recovery takes cells back.
+if {[info exists eco_setup_margin]} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+    puts $summary [format "setup repair: setup WNS    %.1f ps" [worst_slack -max]]
+}
+
 # Threshold recovery. Setup repair on the global routes takes SLVT cells for
 # slack that the extracted routes no longer need. A level that sets
 # eco_vt_margin takes each such cell back to its LVT twin, which has the same

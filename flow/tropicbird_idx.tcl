@@ -167,6 +167,10 @@ set eco_port_hold_margin 0
 # endpoint keeps this margin in the flow's timer, which then read within 1 ps
 # of sign-off's setup slack on both tops (run record 097).
 set eco_vt_margin 70
+# The result merge's drain counters end 60 to 80 ps from the edge after
+# routing, by where placement puts their 27 levels of logic (runs 096, 098),
+# so the ECO repairs them on the extraction to this margin.
+set eco_setup_margin 80
 set eco_vt_steps {400 300 220 170 140 120 105 95 88 82 77 73}
 set hold_uncertainty 8
 
