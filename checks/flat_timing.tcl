@@ -119,11 +119,18 @@ if {[catch {
               -> unannotated bare partial -]} {
         error "cannot read the annotation report"
     }
+    # An output left unconnected drives nothing, and a pin that cannot be found
+    # counts as loaded.
     set loaded 0
     foreach pin [string map {\\ {}} $bare] {
         set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $pin]
-        set net [get_nets -quiet -of_objects [get_pins -quiet $pattern]]
-        if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        set found [get_pins -quiet $pattern]
+        if {$found eq ""} {
+            incr loaded
+            continue
+        }
+        set net [get_nets -quiet -of_objects $found]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
             incr loaded
         }
     }
