@@ -459,7 +459,9 @@ made every partition pick about seven old blocks before its survivors, and
 took 5,169 cycles in the testbench (run record 050). The bit-reversed order
 (section Scan order) samples every contiguous part of the context from the
 start, so the survivors of the newest, the oldest or the middle blocks are
-within reach from the first pick.
+within reach from the first pick. The same query then takes 4,369 cycles
+(run record 098), and the block-order testbench measures each order of the
+table below on the RTL (``make check-block-order``).
 
 The table gives the model's figures for both orders. At a tenth surviving,
 partition P holds the 32 blocks that set the final threshold and the others
