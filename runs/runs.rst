@@ -390,3 +390,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - 0 router
      - 6,614, 6,685 (the flow's cell area)
+   * - `098 <098_bit_reversed_scan.rst>`_
+     - both levels, both revisions
+     - d60dc56
+     - bound scan in bit-reversed order; partitions and tops routed; whole sign-off on both partitions (drop PASS, base failing only its record group) and the base's top (levels and record fail, clocks open on the tool row), groups on the drop's top; newest-highest query 5,169 to 4,369 cycles
+     - partition +128.7, drop +165.5; top +69.8, drop +70.7
+     - 0
+     - partition +9.1, drop +9.0; top +8.7, drop +6.3
+     - not read
+     - 0 router, DRC group passes (base)
+     - partition 9,784, drop 10,289; top 6,570 (sign-off), drop 6,659
