@@ -167,7 +167,9 @@ blocks. The block-order bench's ``partial`` run queries eleven lengths that
 put every step range through a skip, and catches it (block 261 requested
 twice in one query). The partition's survivors are now 7 and 10 of the
 first draw and 93, 99, 106 and 107 of the control draw, as in release 1.2.
-The top's survivors are 21 and 103, as in release 1.2.
+The top's survivors are 21 and 103, as in release 1.2, and the drop's top
+keeps one, 106 (``word_last`` stuck at 1), release 1.2's; its coverage is
+100% of lines and 99.5% of branches.
 
 Layout
 ------
@@ -364,8 +366,9 @@ beside the drop top's sign-off groups.
 What failed or was not run
 --------------------------
 
-- The drop's top had no whole sign-off run, so its DRC, LVS, IR drop, mutant,
-  coverage and bench groups have not seen this layout.
+- The drop's top had no whole sign-off run, so its DRC, LVS, IR drop, bench
+  and gate-level groups have not seen this layout. Its mutant and coverage
+  groups ran on the RTL.
 - A first run of the drop's own checks was started beside the drop top's
   build in the same folder. Since the check targets now rebuild the stages
   that they read, both rebuilt the drop's top at once, one of them failed,
