@@ -154,9 +154,10 @@ set routed_repair 1
 set antenna_diode {}
 
 # ECO
-# The partition's first measured difference to sign-off (run 011) stands for
-# the top's until the top has a slack run of its own.
-set eco_hold_margin 2
+# At 2 ps the drop's top kept only +6.3 ps of hold at FF after the ECO's
+# reroute, on a key stream input. At 3 ps it keeps +8.3 ps for 49 more hold
+# cells, and the base's top gains 6 cells and keeps +8.7 ps (run record 099).
+set eco_hold_margin 3
 # test_mode is held at 0 in the flow, and one INVx1 behind it read 322 ps of
 # slew at SS in sign-off, against 320 ps (run record 095).
 set eco_free_ports test_mode
