@@ -1,5 +1,6 @@
 import io
 import random
+import sys
 
 import numpy as np
 import pytest
@@ -13,6 +14,8 @@ from tropicbird_model import (
     PARTITIONS,
     RESEND_APPENDS,
     SHARES,
+    bench_ranks,
+    bench_workload_estimate,
     bit_reverse,
     case_five_workload,
     decode_result_word,
@@ -23,6 +26,7 @@ from tropicbird_model import (
     newest_highest_workload,
     order_workload,
     pack_vector,
+    pass_timing,
     release_1_3_timing,
     run_commands,
     scan_sequence,
@@ -475,3 +479,64 @@ def test_hold_of_32_removes_the_early_pick():
     # the 33rd pick is abandoned one cycle after the last score reaches the heap
     assert held.cycles == 4 * 31 + 32 * 128 + 1 + 150
     assert [len(a) for a in held.abandoned] == [1] * PARTITIONS
+
+
+# the bench's workload query, with the selector's passes
+
+def test_bench_ranks_follow_its_data_generator():
+    # from the key memory of the bench's seed 1 run
+    ranks = bench_ranks(1)
+    assert ranks[:4] == [1852, 1958, 499, 535]
+    assert ranks[-1] == 1342
+    assert sorted(ranks) == list(range(PARTITIONS * 256))
+    assert bench_ranks(2) != ranks
+
+
+def test_selector_passes_give_the_bench_workload_counts():
+    # release 1.2 and main on the bench's seed 1 run (run 098)
+    index = bench_workload_estimate(1, pass_timing(scan_order="index"))
+    bitrev = bench_workload_estimate(1, pass_timing(scan_order="bitrev"))
+    assert index.cycles == 4306
+    assert [len(s) for s in index.scored] == [32] * PARTITIONS
+    assert abs(bitrev.cycles - 4395) <= 10
+    assert [len(s) for s in bitrev.scored] == [33, 32, 33, 32, 32, 32, 32, 32]
+
+
+def test_first_pass_offers_the_bounds_it_read_after_their_write():
+    # Only locals 128 and 192 are written before the first pass reads their groups, so every
+    # partition's first pick is one of them, at the end of that pass.
+    estimate = bench_workload_estimate(1, pass_timing(scan_order="bitrev"))
+    for picks in estimate.picks:
+        cycle, block = picks[0]
+        assert cycle == 37
+        assert local_index(block) in (128, 192)
+    index = bench_workload_estimate(1, pass_timing(scan_order="index"))
+    assert [picks[0][0] for picks in index.picks] == [69] * PARTITIONS
+
+
+def test_without_passes_the_first_pick_is_local_zero():
+    estimate = bench_workload_estimate(1, FlowTiming(scan_order="index"))
+    assert [local_index(picks[0][1]) for picks in estimate.picks] == [0] * PARTITIONS
+    assert [len(s) for s in estimate.scored] == [33] + [32] * (PARTITIONS - 1)
+
+
+def test_selector_passes_give_the_drop_workload_counts():
+    index = bench_workload_estimate(1, pass_timing(True, scan_order="index"), drop=True)
+    bitrev = bench_workload_estimate(1, pass_timing(True, scan_order="bitrev"), drop=True)
+    assert index.cycles == 4319
+    assert abs(bitrev.cycles - 4331) <= 10
+    for estimate in (index, bitrev):
+        assert [len(s) for s in estimate.scored] == [32, 32, 32, 32, 33, 32, 33, 32]
+
+
+def test_workload_spread_prints_every_scan():
+    out = io.StringIO()
+    sys.stdout, saved = out, sys.stdout
+    try:
+        assert main(["--workload-spread", "2"]) == 0
+    finally:
+        sys.stdout = saved
+    rows = out.getvalue().splitlines()[2:]
+    assert len(rows) == 10
+    assert rows[0].startswith("base, index | 4306 |")
+    assert rows[5].startswith("drop, index | 4319 |")

@@ -372,6 +372,12 @@ class FlowTiming:
     scan_order: str = "index"
     # bounds the scan must have written before the selector's first pick
     first_pick_hold: int = 0
+    # With selector_passes set, a block is offered only at the end of a selector pass, eight
+    # entries a cycle, and a pass sees a bound only if it was written before the pass read its
+    # group. A take restarts the pass. Without it every bound written so far is offered at once.
+    selector_passes: bool = False
+    pass_cycles: int = 32
+    pass_latency: int = 37
 
     @property
     def token_cycles(self):
@@ -408,6 +414,26 @@ def release_1_3_timing(drop=False, **settings):
     return drop_timing(**values) if drop else FlowTiming(**values)
 
 
+# These give the bench's workload figures of release 1.2 at seed 1 (4,306 cycles in the base and
+# 4,319 in the drop, whose figure is its slowest sequence query).
+BASE_PASS_OVERHEAD = 137
+DROP_PASS_OVERHEAD = 93
+
+
+def pass_timing(drop=False, **settings):
+    """Timing with the selector's passes, counted from the partition's query start.
+
+    The first bound is written 9 cycles after the start, and 11 in the drop, whose scan waits for
+    the search over the running mask.
+    """
+    values = dict(selector_passes=True, scan_delay=11 if drop else 9,
+                  overhead_cycles=DROP_PASS_OVERHEAD if drop else BASE_PASS_OVERHEAD)
+    if drop:
+        values.update(protected_at_start=True)
+    values.update(settings)
+    return FlowTiming(**values)
+
+
 @dataclass
 class InFlight:
     block: int
@@ -439,6 +465,9 @@ class PartitionRun:
     scored: list = field(default_factory=list)
     abandoned: list = field(default_factory=list)
     pruned: int = 0
+    written: dict = field(default_factory=dict)
+    pass_start: int = 0
+    candidate: int = None
 
     def below(self, index, threshold):
         return index not in self.kept and self.bounds[index] < threshold
@@ -456,6 +485,24 @@ class PartitionRun:
         if better(entry, worst):
             self.heap.remove(worst)
             self.heap.append(entry)
+
+
+def pass_candidate(run, threshold):
+    """The pending block with the highest bound that the pass begun at run.pass_start has read.
+
+    Ties go to the lower local index, as in the selector.
+    """
+    best = None
+    for index in run.pending:
+        local = local_index(run.locals[index])
+        if run.written[index] > run.pass_start + local // 8:
+            continue
+        if threshold is not None and run.below(index, threshold):
+            continue
+        key = (-run.order[index], local)
+        if best is None or key < best[0]:
+            best = (key, index)
+    return None if best is None else best[1]
 
 
 @dataclass
@@ -540,6 +587,7 @@ def estimate_query_cycles(bounds, scores, timing=None, allowed=None, protected=(
                     run.pruned += 1
                 else:
                     run.pending[index] = True
+                    run.written[index] = cycle
                     heapq.heappush(run.queue, (-run.order[index], run.locals[index], index))
 
             # prune comparator
@@ -575,8 +623,19 @@ def estimate_query_cycles(bounds, scores, timing=None, allowed=None, protected=(
             # selector
             lead_reached = run.current is None or cycle >= run.current.start + timing.score_cycles - timing.pick_lead
             held = run.scanned < min(timing.first_pick_hold, len(run.scan_list))
-            if run.following is None and lead_reached and cycle >= timing.first_pick_cycles and not held:
-                choice = None
+            wanted = run.following is None and lead_reached and cycle >= timing.first_pick_cycles and not held
+            choice = None
+            if timing.selector_passes:
+                if cycle == run.pass_start + timing.pass_latency:
+                    run.candidate = pass_candidate(run, threshold if has_threshold else None)
+                    run.pass_start += timing.pass_cycles
+                if wanted and run.candidate is not None:
+                    if run.candidate in run.pending:
+                        choice = run.candidate
+                        del run.pending[choice]
+                    run.candidate = None
+                    run.pass_start = cycle
+            elif wanted:
                 while run.queue:
                     _, _, index = heapq.heappop(run.queue)
                     if index in run.pending:
@@ -586,19 +645,19 @@ def estimate_query_cycles(bounds, scores, timing=None, allowed=None, protected=(
                             continue
                         choice = index
                         break
-                if choice is not None:
-                    if choice in run.picked:
-                        raise RuntimeError(f"block {run.locals[choice]} picked twice in one query")
-                    run.picked.add(choice)
-                    run.picks.append((cycle, run.locals[choice]))
-                    ready = cycle + timing.refill_cycles if run.picked_any else cycle
-                    run.picked_any = True
-                    flight = InFlight(choice, ready)
-                    if run.current is None:
-                        flight.start = ready
-                        run.current = flight
-                    else:
-                        run.following = flight
+            if choice is not None:
+                if choice in run.picked:
+                    raise RuntimeError(f"block {run.locals[choice]} picked twice in one query")
+                run.picked.add(choice)
+                run.picks.append((cycle, run.locals[choice]))
+                ready = cycle + timing.refill_cycles if run.picked_any else cycle
+                run.picked_any = True
+                flight = InFlight(choice, ready)
+                if run.current is None:
+                    flight.start = ready
+                    run.current = flight
+                else:
+                    run.following = flight
 
             root_history[partition].append(run.root())
             if run.current or run.following or run.pending or run.scanned < len(run.scan_list):
@@ -987,6 +1046,114 @@ def print_orders(out):
         out.write(f"{name} | {kept} | " + " | ".join(cells) + "\n")
 
 
+# the testbench's workload query by seed
+
+BENCH_DATA_STATE = 0x9E3779B97F4A7C15
+WORD64 = (1 << 64) - 1
+PACKED_ENDS = (511, 1023, 1535, 2047)
+
+
+class BenchGenerator:
+    """The testbench's data generator, a 64-bit xorshift that returns the upper half."""
+
+    def __init__(self, seed=1):
+        self.state = (BENCH_DATA_STATE ^ seed) & WORD64
+
+    def next(self):
+        state = self.state
+        state ^= (state << 13) & WORD64
+        state ^= state >> 7
+        state ^= (state << 17) & WORD64
+        self.state = state
+        return state >> 32
+
+    def draw(self, low, high):
+        return low + self.next() % (high - low + 1)
+
+
+def bench_ranks(seed=1):
+    """Score rank of every block in the testbench's workload for a +seed value.
+
+    The bench draws the query's 32 signs and then shuffles the ranks, in both revisions.
+    """
+    generator = BenchGenerator(seed)
+    for _ in range(CHANNELS):
+        generator.draw(0, 1)
+    total = PARTITIONS * LOCAL_BLOCKS
+    ranks = list(range(total))
+    for i in range(total - 1, 0, -1):
+        j = generator.draw(0, i)
+        ranks[i], ranks[j] = ranks[j], ranks[i]
+    return ranks
+
+
+def bench_workload(seed=1, drop=False):
+    """Bounds and scores of the testbench's workload query for a +seed value.
+
+    Block b's best token sums to 2 * (rank - 1,024) along the query's signs and the query weighs
+    those 24 channels by 100, so bound and score are both round_sum of 100 times that sum. The drop
+    gives each sequence's newest four blocks -2,600 - 20 * (end - b) - sequence, below all others.
+    """
+    ranks = bench_ranks(seed)
+    totals = [2 * (rank - len(ranks) // 2) for rank in ranks]
+    if drop:
+        for sequence, end in enumerate(PACKED_ENDS):
+            for block in range(end - NEWEST_BLOCKS + 1, end + 1):
+                totals[block] = -2600 - 20 * (end - block) - sequence
+    scores = [round_sum(100 * total) for total in totals]
+    return list(scores), scores
+
+
+def bench_workload_estimate(seed, timing, drop=False):
+    """The estimate behind the bench's figure: the whole context in the base, and in the drop the
+    slowest of the four sequence queries, each masked to its sequence."""
+    bounds, scores = bench_workload(seed, drop)
+    if not drop:
+        return estimate_query_cycles(bounds, scores, timing)
+    estimates = []
+    first = 0
+    for end in (last + 1 for last in PACKED_ENDS):
+        estimates.append(estimate_query_cycles(bounds[:end], scores[:end], timing, range(first, end),
+                                               newest_blocks(end)))
+        first = end
+    return max(estimates, key=lambda estimate: estimate.cycles)
+
+
+SPREAD_COLUMNS = (
+    ("index", dict(scan_order="index")),
+    ("bitrev", dict(scan_order="bitrev")),
+    ("bitrev, hold 16", dict(scan_order="bitrev", first_pick_hold=16)),
+    ("bitrev, hold 32", dict(scan_order="bitrev", first_pick_hold=32)),
+    ("ends", dict(scan_order="ends")),
+)
+SPREAD_GOAL = 4499
+
+
+def spread(values):
+    """Mean, median, 90th percentile (nearest rank), worst and count over the goal."""
+    ordered = sorted(values)
+    middle = len(ordered) // 2
+    median = ordered[middle] if len(ordered) % 2 else (ordered[middle - 1] + ordered[middle]) / 2
+    percentile = ordered[-(-9 * len(ordered) // 10) - 1]
+    over = sum(1 for value in ordered if value > SPREAD_GOAL)
+    return sum(ordered) / len(ordered), median, percentile, ordered[-1], over
+
+
+def print_workload_spread(out, seeds=range(1, 201)):
+    seeds = list(seeds)
+    out.write(f"The testbench's workload query for +seed {seeds[0]} to {seeds[-1]}, with the selector's passes. "
+              "Seed 1 is the bench's own run.\n")
+    out.write("revision, scan | seed 1 | mean | median | 90th percentile | worst | seeds over 4,499\n")
+    for drop in (False, True):
+        for name, settings in SPREAD_COLUMNS:
+            timing = pass_timing(drop, **settings)
+            cycles = {seed: bench_workload_estimate(seed, timing, drop).cycles for seed in seeds}
+            mean, median, percentile, worst, over = spread(list(cycles.values()))
+            first = cycles.get(1, "-")
+            out.write(f"{'drop' if drop else 'base'}, {name} | {first} | {mean:.0f} | {median:g} | {percentile} | "
+                      f"{worst} | {over}\n")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Tropicbird-IDX reference model")
     parser.add_argument("commands", nargs="?", help="command file, '-' for stdin")
@@ -995,7 +1162,13 @@ def main(argv=None):
     parser.add_argument("--packed", action="store_true", help="print the packed-sequence estimates")
     parser.add_argument("--case-newest", action="store_true", help="print the newest-blocks-highest estimate")
     parser.add_argument("--orders", action="store_true", help="print block orders against scan orders")
+    parser.add_argument("--workload-spread", type=int, metavar="SEEDS",
+                        help="print the bench's workload query over seeds 1 to SEEDS for each scan")
     args = parser.parse_args(argv)
+
+    if args.workload_spread:
+        print_workload_spread(sys.stdout, range(1, args.workload_spread + 1))
+        return 0
 
     if args.orders:
         print_orders(sys.stdout)
