@@ -272,6 +272,7 @@ handoff:
 include tools/equiv.mk
 include checks/checks.mk
 include checks/block_order.mk
+include checks/workload_seeds.mk
 include checks/ci.mk
 
 clean:

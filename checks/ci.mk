@@ -19,12 +19,12 @@ CI_VIEW_STAGE ?= place
 # Longest first, so that every job stays busy
 CI_STEPS := $(addprefix mutants-,tropicbird_idx idx_partition) \
     place-idx_partition early-idx_partition \
-    $(addprefix function-,$(CI_LEVELS)) \
+    $(addprefix function-,$(CI_LEVELS)) workload-seeds \
     place-tropicbird_idx early-tropicbird_idx \
     $(addprefix equiv-,$(CI_LEVELS)) equiv-fault-idx_partition \
     $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix floorplan-faults-,$(CI_LEVELS)) floorplan-settings-fault \
     reset-x reset-x-short reset-x-fault reset-gate-fault bench-4state model \
-    block-order block-order-faults
+    block-order block-order-faults workload-seeds-faults
 
 # One step: $(1) name, $(2) command. The output goes to the step's log, and
 # a line with the verdict and time goes to the results.
@@ -60,6 +60,13 @@ ci-block-order:
 
 ci-block-order-faults:
 	$(call ci_step,block-order-faults,$(MAKE) --no-print-directory check-block-order-faults BLOCK_ORDER_JOBS=$(CI_THREADS))
+
+# The workload over seeds 1 to 100, whose misses must be exactly the listed ones
+ci-workload-seeds:
+	$(call ci_step,workload-seeds,$(MAKE) --no-print-directory check-workload-seeds WORKLOAD_SEED_JOBS=$(CI_THREADS))
+
+ci-workload-seeds-faults:
+	$(call ci_step,workload-seeds-faults,$(MAKE) --no-print-directory check-workload-seeds-faults WORKLOAD_SEED_JOBS=$(CI_THREADS))
 
 # Function
 ci-bench-4state:
