@@ -80,7 +80,7 @@ on the falling edge, with at most 120 ps of insertion at SS. The latches need
 a ``clk`` high phase of at least 46% of the period (interface document,
 Projection unit).
 
-.. list-table:: Clock arrival after the pin, routed top of release 1.2 (run record 096), sign-off's extraction
+.. list-table:: Clock arrival after the pin, routed base top of release 1.3 (run record 099), sign-off's extraction
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -89,33 +89,33 @@ Projection unit).
      - TT
      - FF
    * - Early branch, mean of its 553 registers
-     - 123.1 ps
-     - 88.6 ps
-     - 69.8 ps
+     - 107.4 ps
+     - 78.8 ps
+     - 63.0 ps
    * - Early branch, mean of the 277 lockup latches (falling edge, less half a period)
-     - 117.5 ps
-     - 87.9 ps
-     - 70.8 ps
+     - 104.4 ps
+     - 78.5 ps
+     - 64.1 ps
    * - Balanced tree, mean of its 4,965 registers
-     - 663.7 ps
-     - 494.8 ps
-     - 398.1 ps
+     - 645.6 ps
+     - 486.0 ps
+     - 394.1 ps
    * - ``clk`` port registers, mean of 1,190
-     - 710.0 ps
-     - 528.2 ps
-     - 424.2 ps
+     - 688.6 ps
+     - 518.4 ps
+     - 420.1 ps
    * - ``cfg_clk`` port registers, mean of 83
-     - 341.5 ps
-     - 248.0 ps
-     - 195.5 ps
+     - 343.1 ps
+     - 250.5 ps
+     - 198.4 ps
 
 The Liberty views carry these delays in their arcs, which count from the
 pins, so the chip's timer sees them once it loads the views with its own
 propagated clock. Because the two branches differ by about 540 ps at SS, the
 block's ``clk`` ports do not share one reference point. The projection unit
 must be clocked in step with the edge at the ``clk`` pin. The memory fabric
-and the sparse-attention unit see the block's port registers about 710 ps
-after that edge at SS and about 425 ps at FF, so the chip's tree either
+and the sparse-attention unit see the block's port registers about 690 ps
+after that edge at SS and about 420 ps at FF, so the chip's tree either
 reaches the ``clk`` pin that much ahead of those neighbours' registers, or the
 chip's own budget for those ports absorbs the difference. The delay scales
 with the corner, so a chip tree built from the same cells tracks it.
@@ -166,10 +166,11 @@ The port registers are the registers on a path from or to a port in
 ``func``, 1,190 on ``clk`` and 83 on ``cfg_clk`` (run record 032). Each must lie
 within 5% of its clock's period of their mean arrival. The projection
 intake's flops count from the pin and are left out of that mean. Our own
-port-skew check measured the worst register 21.5 ps from the mean at SS,
-within the 58.8 ps window (run 080). Sign-off's check also counts the early
-branch into the mean and reads 82.7 ps at SS and 65.2 ps at TT (run 080),
-which stands as an open item with its reason.
+port-skew check measures the worst register 16.5 ps from the mean at SS on
+release 1.3's base top, within the 58.8 ps window (run 099). Sign-off's check
+also counts the early branch and its lockup latches into the mean and reads
+95.7 ps at SS, 74.0 ps at TT and 61.5 ps at FF there (run 099), which stands
+as an open item with its reason.
 
 ``proj_ready`` is used by the projection unit in the same cycle, so it must
 reach its pin within 376 ps of the edge at the ``clk`` pin. The early branch

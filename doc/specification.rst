@@ -469,7 +469,9 @@ hold 24 or 25 survivors each (205 in all). At 12.5% every partition holds 32
 (the testbench's newest-blocks query). Bounds equal scores, and the short
 contexts and packed sequences score their newest blocks highest. The model
 picks local block 0 at cycle 0, before the scan has read anything else, so
-its figures are up to one block above the testbench's.
+its figures are up to one block above the testbench's. Its pass timing
+(``--workload-spread``) times the selector by its passes over the table
+instead, and gives the testbench's blocks per partition for the workload.
 
 .. list-table:: Query cycles by block order, with the busiest partition's blocks in brackets (reference model, ``python3 model/tropicbird_model.py --orders``)
    :header-rows: 1
@@ -561,10 +563,21 @@ its figures are up to one block above the testbench's.
      - 4,247 (32)
      - 4,247 (32)
 
-The goal of at most 4,499 cycles covers random block scores and every order
-in which the survivors fill one contiguous part of the context (the newest,
-the oldest or the middle blocks, at any length of context), and packed
-sequences in the final drop. It does not cover every order. Any fixed scan
+The goal of at most 4,499 cycles covers every order in which the survivors
+fill one contiguous part of the context (the newest, the oldest or the
+middle blocks, at any length of context), and packed sequences in the final
+drop. Random block scores meet it on average but not at every draw. Over
+seeds 1 to 100 of the testbench's workload the base takes 4,364 cycles on
+average and 4,530 and 4,523 cycles at seeds 2 and 32, and the drop's
+whole-slice query takes 4,524 cycles at seed 32 (run record 099). The
+selector's first pass reads the table at eight entries a cycle, and it sees
+a bound only if the scan wrote it before the pass reached its group. In
+bit-reversed order that is local blocks 128 and 192 alone, so each
+partition's first pick, at cycle 37, is the better of two blocks, and when
+both rank under the final threshold the partition scores a 33rd or 34th
+block. In index order the first pass sees nothing, and the first pick waits
+to cycle 69 for the best of local blocks 0 to 5. These two seeds are known
+misses of release 1.3. The goal does not cover every order either. Any fixed scan
 order has a worst case, in which the survivors are the blocks that it reads
 last. For the bit-reversed order these are the local blocks *i* with
 *i* mod 8 = 7, and when every block that the scan reads ranks above all that
@@ -580,7 +593,10 @@ order, in the model's hold columns) and costs 124 cycles, so it gains nothing
 on average. A hold of 64 bounds gives
 4,499 cycles exactly. Neither helps the worst order (5,267 cycles), because
 each cycle of the hold is a cycle of lost scoring. The design therefore
-picks as soon as the first pass of the selector offers a block.
+picks as soon as the first pass of the selector offers a block. In a trial
+on the RTL, holding the first pick until 16 bounds are written met the goal
+at all hundred seeds of the workload (worst 4,435 cycles), but took seed 1
+from 4,395 to 4,428 cycles, and release 1.3 does not carry it.
 
 Key stream and key buffer
 -------------------------
@@ -1324,18 +1340,19 @@ top.
      - two or three cells an input
 
 At the fast corner the early branch clocks the projection intake's flops and
-latches about 65 ps after the edge at the ``clk`` pin, and the balanced tree
-clocks the command registers about 415 ps after it. A latch such as
-``lockup_data[215]`` opens on the falling edge, 588 + 65 ps after the rising
-edge at the pin, and its data reaches ``cmd_data_q[215]`` at 690 ps, long
-after that flop's hold requirement at 430 ps. At the slow corner the latch
-opens at 696 ps and the command register is clocked at 692 ps, so the margin
-there is the latch's own delay less the uncertainty and derate, 59.6 ps in
-run record 094. The balanced register then has the rest of the period, 319
-ps of setup slack at the worst latch. The latch itself must not take the
+latches about 64 ps after the edge at the ``clk`` pin, and the balanced tree
+clocks the command registers about 420 ps after it. A latch such as
+``lockup_data[34]`` opens on the falling edge, 588 + 59 ps after the rising
+edge at the pin, and its data reaches ``cmd_data_q[34]`` at 694 ps, long
+after that flop's hold requirement at 436 ps. At the slow corner the latch
+opens at 683 ps and the command register is clocked at 685 ps, so the margin
+there is the latch's own delay less the uncertainty and derate, 73.2 ps on
+release 1.3's base top (81.4 ps on the drop's, run record 099; 59.6 ps in
+release 1.2). The balanced register then has the rest of the period, 310 ps
+of setup slack at the worst latch. The latch itself must not take the
 head's next value at the edge that closes it. It is clocked by the same leaf
 as its head flop, whose clock-to-output of about 32 ps covers the latch's
-hold time and the uncertainty with 19.6 ps to spare at FF.
+hold time and the uncertainty with 18.9 ps to spare at FF.
 
 The capture flops' own hold against the pins, about 60 ps at FF, is given
 mostly by two delay cells behind each projection input's buffer, which the
@@ -1574,7 +1591,8 @@ top's ECO therefore takes each SLVT cell back to its LVT twin, which has the
 same footprint and pins, wherever every endpoint keeps 70 ps of setup slack
 in the flow's timer, and hold repair follows. On the release 1.2 layouts that
 takes the base top's SLVT cells from 23.2% to 1.7% and the drop's from 27.1%
-to 4.1%, for 8 and 5 ps of setup slack in sign-off (run record 097).
+to 4.1%, for 8 and 5 ps of setup slack in sign-off (run record 097). Release
+1.3's tops carry 1.7% and 2.0% (run record 099).
 
 RTL freeze
 ==========
