@@ -400,3 +400,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - not read
      - 0 router, DRC group passes (base)
      - partition 9,784, drop 10,289; top 6,570 (sign-off), drop 6,659
+   * - `099 <099_release_1_3.rst>`_
+     - both, both revisions
+     - 973f872
+     - release 1.3: clean checkout, make signoff and make handoff; partitions PASS, tops OPEN (port skew, sign-off's mean); figures equal run 098's layouts; the early branch under 120 ps and the SLVT share and drop slice power back under release 1.1; the workload misses the goal at seeds 2 and 32 of a hundred (4,530 and 4,523 cycles), listed
+     - partition +128.7, top +69.8; drop +165.5, +70.7
+     - 0
+     - partition +9.1, top +8.7; drop +9.0, +6.3
+     - tops 5,531 and 4,034 tracks after the design repair, cleared by detailed routing
+     - 0 router, 0 deck beyond stock
+     - 9,682, 6,570; drop 10,186, 6,465
