@@ -7,12 +7,15 @@ changes of run 098 (the clock tree's root beside the ``clk`` pin, the ECO's
 setup repair before the threshold recovery of commit 73d1556). We cloned it
 into an empty folder and ran ``make signoff SIGNOFF_ARGS=--record THREADS=8``
 there from 20:58 UTC, one sign-off run at a time, then ``make handoff
-THREADS=8``. ``make signoff`` ended at 01:58 with status 0, and ``make handoff`` at 01:59 with status 0. Sign-off's four runs took
-44, 72, 57 and 69 minutes, and each level's layout 4 to 15 minutes. Sign-off is still version 1.6d.
+THREADS=8``. ``make signoff`` ended at 01:58 with status 0, and ``make
+handoff`` at 01:59 with status 0. Sign-off's four runs took 44, 72, 57 and
+69 minutes, and each level's layout 4 to 15 minutes. Sign-off is still
+version 1.6d.
 
 Every layout of the release equals run 098's working build of the same level
 byte for byte (final DEF ``9cef6dfd8885d6b2`` and ``29b5c47b1ddd5990`` for the
-base's partition and top, ``4b936c8af28f13ae`` and ``20425486b9a9d59f`` for the drop's), so that run's worst
+base's partition and top, ``4b936c8af28f13ae`` and ``20425486b9a9d59f`` for
+the drop's), so that run's worst
 paths, pictures and hold classes stand for this release, and this run adds
 the whole sign-off runs, the recorded figures and the hand-off.
 
