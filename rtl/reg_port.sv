@@ -3,7 +3,8 @@
 // synchronized and answered with the data that the clk half holds. While
 // clk is in reset the request is answered here with the abort value. A new
 // request waits until the returning acknowledge has fallen, and after a
-// reset also until the request pin has been seen low.
+// reset also until the request pin has been seen low, in a sample taken
+// before the release.
 module reg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst,
@@ -53,15 +54,18 @@ module reg_port (
     .q   (ack_sync)
   );
 
-  // pin capture, held while a request is open
+  // Request pin capture. During the reset it keeps any low sample, so that
+  // it leaves the reset low only if the pin was seen low before the release
+  // and a request held high through the reset is not taken as a new one.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      reg_req_q <= 1'b0;
+      reg_req_q <= reg_req_q & reg_req;
     end else begin
       reg_req_q <= reg_req;
     end
   end
 
+  // address and data, held while a request is open
   always_ff @(posedge cfg_clk) begin
     if (state_q == IDLE) begin
       reg_write_q <= reg_write;
