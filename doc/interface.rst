@@ -93,10 +93,10 @@ Projection unit (``clk``)
 ``proj_valid`` or ``proj_kind`` in that cycle. It is low while ``rst_n`` is
 asserted and until the fifth ``clk`` edge after ``rst_n`` rises (the sixth if
 ``rst_n`` rises within the synchronizer's setup window). It is also low while
-the intake's two entries, a head register and a skid entry, are full or about
-to fill, which happens when the head cannot be dispatched (for want of command
-credits, in the first cycles after a reset, or while a query waits for the
-previous one), and while a query runs. After a query is accepted the intake
+the skid entry behind the intake's head register holds a command, which
+happens only when the head cannot be dispatched (for want of command credits,
+in the first cycles after a reset, or while a query waits for the previous
+one), and while a query runs. After a query is accepted the intake
 takes at most one more command, and then ``proj_ready`` stays low until the
 query completes. It rises again at the ``clk`` edge that follows the edge at
 which the last result word is taken, or, for a query without words, at which
@@ -118,12 +118,17 @@ The projection unit must meet these conditions:
 * The tokens of a block are appended starting with the block's first token.
   A block whose first token has not been appended since power-up has no
   defined bound.
-* Every token below *L* of a query has been appended before the query, and
-  the fabric holds the same key for it.
-* After ``rst_n`` rises it resends, in order, its last 64 accepted appends
-  (all of them if it has sent fewer), before any new command. It may start in
-  the first cycle in which ``proj_ready`` is high. At most 50 accepted appends
-  can be unwritten when ``rst_n`` is asserted (specification, Command order).
+* Every token below *L* of a query has been appended before the query, after
+  the latest append of its block's first token, and the fabric holds the same
+  key for it.
+* After ``rst_n`` rises it resends, in order, its last 64 accepted appends,
+  each counted once, at its first acceptance (all of them if it has sent
+  fewer), before any new command, so a reset during the resend starts the
+  same resend again. It may start in the first cycle in which ``proj_ready``
+  is high. At most 50 accepted appends can be unwritten when ``rst_n`` is
+  asserted (specification, Command order).
+* A command on offer and not taken when ``rst_n`` is asserted is not
+  accepted, and the projection unit offers it again after its resend.
 * A query accepted before ``rst_n`` and not complete is dropped, and it gets
   no further words. The projection unit sends it again if it still needs the
   result.
@@ -335,9 +340,12 @@ falls gets its data.
 
 While ``cfg_rst_n`` is asserted ``reg_ack`` is low. After the release the
 ``cfg_clk`` half takes no request until it has sampled ``reg_req`` low and the
-acknowledge of any earlier access has fallen. A request held high through the
-reset is therefore not answered until ``reg_req`` has fallen and risen again,
-so the register master must lower ``reg_req`` while ``cfg_rst_n`` is asserted.
+acknowledge of any earlier access has fallen. Samples taken while
+``cfg_rst_n`` is asserted count, so a request raised in the first cycle after
+the release is taken up at the seventh ``cfg_clk`` edge. A request held high
+through the reset is therefore not answered until ``reg_req`` has fallen and
+risen again, so the register master must lower ``reg_req`` while
+``cfg_rst_n`` is asserted.
 
 Test (both clocks)
 ------------------

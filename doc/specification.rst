@@ -350,9 +350,10 @@ credits limit them. The credit loop takes six cycles (dispatch, spine
 register, the partition's port flop, command queue, ``cmd_credit`` flop and
 the top's credit return), which gives four appends in six cycles. While no
 query runs or drains, 64 appends to one block offered back to back are
-therefore accepted within 128 cycles of the first, which leaves room for the
-start after a reset and a later stage in the loop. An append that needs the
-SRAM read and merge takes about three cycles in the bounds store.
+therefore accepted within 128 cycles of the first one's acceptance, which
+leaves room for the start after a reset and a later stage in the loop. An
+append that needs the SRAM read and merge takes about three cycles in the
+bounds store.
 
 The top dispatches an append while no query is running, and a query when no
 query is running, the previous query's drains have all ended and every
@@ -724,6 +725,10 @@ Clocks and modes
      - 200 MHz (5 ns) in ``func``, asynchronous to ``clk``; 100 MHz in ``shift``
      - ``reg_port``, the ``cfg_clk`` half of ``reg_bridge`` and its synchronizers
 
+Both clocks may run slower than rated while a ``cfg_clk`` period lies between
+1 and 16 ``clk`` periods, the range in which the minimum reset lengths still
+cover their longest paths (Minimum reset lengths).
+
 Setup is checked with 35 ps of uncertainty at the slow corner and hold with
 8 ps at the slow and fast corners, with a 5% on-chip-variation derate. The
 SRAM timing views are typical only, so every figure through an SRAM is an
@@ -983,7 +988,8 @@ A reset of ``cfg_clk`` alone
 ----------------------------
 
 When ``cfg_rst_n`` is asserted on its own, ``reg_ack`` falls at once and
-``reg_port`` is cleared. The ``clk`` half of the bridge sees the reset within
+``reg_port`` is cleared, except that its capture of ``reg_req`` keeps any low
+sample. The ``clk`` half of the bridge sees the reset within
 three ``clk`` cycles. It finishes an access that it has already started, drops
 its acknowledge and takes no new request until the reset has ended and it has
 seen the request low. Queries, appends, result words and every ``clk``
