@@ -84,6 +84,7 @@ include eco/drop.mk
 include eco/drop_bench.mk
 include checks/drop_assertions.mk
 include checks/intake_assertions.mk
+include checks/reg_port_reset.mk
 
 # Stamp of a stage's inputs: $(1) level, $(2) stage, $(3) files, $(4) settings.
 # The file is replaced only when the hash changes, so its date moves only then.
@@ -222,7 +223,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(level)-gds ; signoff run si
 # any step failed.
 OWN_CHECKS = $(foreach level,$(LEVELS),check-floorplan-$(level) check-scan-shift-$(level) check-vt-share-$(level)) \
     check-flat-timing check-port-skew check-reset-x check-bench-4state check-intake-assertions \
-    check-block-order check-block-order-gates
+    check-block-order check-block-order-gates check-reg-port-reset
 
 .PHONY: signoff signoff-base handoff
 signoff:

@@ -24,7 +24,7 @@ CI_STEPS := $(addprefix mutants-,tropicbird_idx idx_partition) \
     $(addprefix equiv-,$(CI_LEVELS)) equiv-fault-idx_partition \
     $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix floorplan-faults-,$(CI_LEVELS)) floorplan-settings-fault \
     reset-x reset-x-short reset-x-fault reset-gate-fault bench-4state model \
-    block-order block-order-faults workload-seeds-faults
+    block-order block-order-faults workload-seeds-faults reg-port-reset reg-port-reset-faults
 
 # One step: $(1) name, $(2) command. The output goes to the step's log, and
 # a line with the verdict and time goes to the results.
@@ -60,6 +60,13 @@ ci-block-order:
 
 ci-block-order-faults:
 	$(call ci_step,block-order-faults,$(MAKE) --no-print-directory check-block-order-faults BLOCK_ORDER_JOBS=$(CI_THREADS))
+
+# Register requests across a reset of cfg_clk, and the bench against its planted faults
+ci-reg-port-reset:
+	$(call ci_step,reg-port-reset,$(MAKE) --no-print-directory check-reg-port-reset REG_PORT_RESET_JOBS=$(CI_THREADS))
+
+ci-reg-port-reset-faults:
+	$(call ci_step,reg-port-reset-faults,$(MAKE) --no-print-directory check-reg-port-reset-faults REG_PORT_RESET_JOBS=$(CI_THREADS))
 
 # The workload over seeds 1 to 100, whose misses must be exactly the listed ones
 ci-workload-seeds:
