@@ -4,7 +4,7 @@
 // clk is in reset the request is answered here with the abort value. A new
 // request waits until the returning acknowledge has fallen, and after a
 // reset also until the request pin has been seen low, in a sample taken
-// before the release.
+// while cfg_rst_n was asserted or after the release.
 module reg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst,
@@ -40,6 +40,7 @@ module reg_port (
 
   state_t      state_q;
   logic        reg_req_q;
+  logic        reg_req_prev_q;
   logic        reg_write_q;
   logic [9:0]  reg_addr_q;
   logic [31:0] reg_wdata_q;
@@ -55,11 +56,14 @@ module reg_port (
   );
 
   // Request pin capture. During the reset it keeps any low sample, so that
-  // it leaves the reset low only if the pin was seen low before the release
-  // and a request held high through the reset is not taken as a new one.
+  // it leaves the reset low only if the pin was seen low while cfg_rst_n was
+  // asserted, and a request held high through the reset is not taken as a
+  // new one. cfg_rst arrives two edges after the assertion, so the two
+  // samples taken before it count as well.
   always_ff @(posedge cfg_clk) begin
+    reg_req_prev_q <= reg_req_q;
     if (cfg_rst) begin
-      reg_req_q <= reg_req_q & reg_req;
+      reg_req_q <= reg_req_q & reg_req_prev_q & reg_req;
     end else begin
       reg_req_q <= reg_req;
     end
