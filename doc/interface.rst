@@ -345,7 +345,9 @@ acknowledge of any earlier access has fallen. Samples taken while
 the release is taken up at the seventh ``cfg_clk`` edge. A request held high
 through the reset is therefore not answered until ``reg_req`` has fallen and
 risen again, so the register master must lower ``reg_req`` while
-``cfg_rst_n`` is asserted.
+``cfg_rst_n`` is asserted. At power-up the port's capture of ``reg_req`` has
+no known value, so a request held high through the first reset may be
+answered once.
 
 Test (both clocks)
 ------------------

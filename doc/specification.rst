@@ -195,9 +195,11 @@ not below *T*. During the scan it chooses among the bounds written so far.
 Picking the candidate clears its pending bit and restarts the pass. The next
 block is picked when the current block's last fetch request is issued, about
 32 cycles before its scoring ends, so the lanes do not wait between blocks.
-Once the scan has written every bound, a partition therefore picks its blocks
-in rank order by bound, and the first requests of its blocks reach
-``mem_req_*`` in that order.
+From the end of the first whole pass of the selector that begins after the
+scan's last bound write, a partition therefore picks its blocks in rank order
+by bound, and the first requests of its blocks reach ``mem_req_*`` in that
+order. A pass that is already running at the last write can still offer a
+candidate chosen without that bound.
 
 Best-first order matters. Picking in index order fills the heap with
 arbitrary blocks, and with random block scores about 90 to 100 blocks a
@@ -1776,7 +1778,10 @@ has 3 blocks, and partitions 0, 1 and 2 each protect local block 0.
 
 The protected block is found at the start edge from *L*, ``part_id`` and the
 load copy's bit, and it is handed to the key fetch as the partition's first
-pick in the first cycle after the start. The selector's first candidate comes
+pick in the first cycle after the start. At an idle slice with the fabric
+ready, its first fetch request is taken at the 11th ``clk`` edge after the
+query's acceptance, one edge later for each partition whose request the
+arbiter takes first. The selector's first candidate comes
 much later, because the first bound must be written and a whole pass of the
 selector must then run over it. We count about 69 cycles for that, from
 reading the base's selector: its pass restarts at the start edge, runs before
