@@ -6,17 +6,32 @@
 REG_PORT_RESET_DIR      = $(CHECKS_DIR)/reg_port_reset
 REG_PORT_RESET_BENCH   := checks/reg_port_reset_tb.sv
 REG_PORT_RESET_SOURCES := $(tropicbird_idx_RTL) rtl/fakeram_256x128_model.sv tb/cell_models.sv
-REG_PORT_RESET_RUNS    := held first
+REG_PORT_RESET_TESTS   := held first lowered
 REG_PORT_RESET_JOBS    ?= 2
+
+REG_PORT_RESET_RUNS    := $(REG_PORT_RESET_TESTS) \
+    $(foreach ratio,ratio1 ratio16,$(addsuffix -$(ratio),$(REG_PORT_RESET_TESTS)))
+
+# Test and clock periods (ps) of run $(1) into the shell's test, clk and cfg.
+# A run named TEST-ratio1 or TEST-ratio16 slows one clock so that a cfg_clk
+# period spans 1 clk period (clk at cfg_clk's 5 ns) or 16 (cfg_clk at 16 clk
+# periods), the ends of the specification's range.
+reg_port_reset_split = test=$$(echo $(1) | sed 's/-.*//'); \
+    case $(1) in \
+        *-ratio1) clk=5000; cfg=5000;; \
+        *-ratio16) clk=1176; cfg=18816;; \
+        *) clk=1176; cfg=5000;; \
+    esac
 
 # Sources with the planted copies under $(1) in place of their originals
 reg_port_reset_sources = $$(for file in $(REG_PORT_RESET_SOURCES); do \
         if [ -f $(1)/$$file ]; then echo $(1)/$$file; else echo $$file; fi; \
     done)
 
-# One run: $(1) test, $(2) sources, $(3) log. The run's status goes beside the log.
-reg_port_reset_run = status=0; \
-    $(call simulate,reg_port_reset_tb,$(2) $(REG_PORT_RESET_BENCH) +test=$(1) +revision=$(REVISION),$(3)) || status=$$?; \
+# One run: $(1) run, $(2) sources, $(3) log. The run's status goes beside the log.
+reg_port_reset_run = status=0; $(call reg_port_reset_split,$(1)); \
+    $(call simulate,reg_port_reset_tb,$(2) $(REG_PORT_RESET_BENCH) +test=$$test \
+        +clk_period_ps=$$clk +cfg_period_ps=$$cfg +revision=$(REVISION),$(3)) || status=$$?; \
     echo $$status > $(3).status
 
 reg_port_reset_log = $(REG_PORT_RESET_DIR)/$(1).log
@@ -38,9 +53,11 @@ check-reg-port-reset:
 	for run in $(REG_PORT_RESET_RUNS); do \
 	    log=$(call reg_port_reset_log,$$run); \
 	    status=$$(cat $$log.status 2>/dev/null || echo none); \
-	    if [ "$$status" = 0 ] && grep -q '^reg port reset PASS: ' $$log && ! grep -q 'reg port reset miss' $$log; then \
+	    $(call reg_port_reset_split,$$run); \
+	    pass="reg port reset PASS: $$test on the $(REVISION) revision, clk $$clk ps, cfg_clk $$cfg ps,"; \
+	    if [ "$$status" = 0 ] && grep -q "^$$pass" $$log && ! grep -q 'reg port reset miss' $$log; then \
 	        echo "pass  $$run on the $(REVISION) revision"; \
-	        grep -E '^(held through|raised in the first)' $$log | grep -v ': 0 cases' | sed 's/^/      /'; \
+	        grep -E '^(held through|raised in the first|lowered in the reset)' $$log | grep -v ': 0 cases' | sed 's/^/      /'; \
 	    else \
 	        echo "FAIL  $$run on the $(REVISION) revision (status $$status)"; \
 	        grep -m 1 'reg port reset miss' $$log || tail -n 3 $$log; \

@@ -3,9 +3,8 @@
 
 module reg_port_reset_tb;
 
-  localparam int ClkHalf = 588;
-  localparam int CfgHalf = 2500;
-  localparam int CfgPeriod = 2 * CfgHalf;
+  localparam int ClkRated = 1176;
+  localparam int CfgRated = 5000;
   localparam int ResetCycles = 64;
   localparam int CfgResetCycles = 16;
   localparam int HoldCycles = 40;
@@ -15,14 +14,40 @@ module reg_port_reset_tb;
   localparam logic [31:0] IdBase = 32'h7B1D_0100;
   localparam logic [31:0] IdDrop = 32'h7B1D_0200;
 
-  // The documents give no figure for an access. A SCRATCH access is answered
-  // three or four edges after the take-up, and a bound of eight ends a hung
-  // run early.
-  localparam int AnswerEdges = 8;
+  localparam int TimeLimitCycles = 60_000;
 
-  // Sub-cycle points of the reset assertion, in ps after a cfg_clk edge
+  // The documents give no figure for a whole access. The clk half answers
+  // within 12 clk cycles of the take-up (synchronizer and start 3, a partition
+  // register access 8, acknowledge 1), and the acknowledge then needs three
+  // cfg_clk edges, four within a setup window.
+  localparam int AccessClkCycles = 12;
+
+  // Sub-cycle points of the reset assertion, in percent of a cfg_clk period
+  // after an edge (0 stands for 1 ps)
   localparam int PhaseCount = 4;
-  localparam int Phases [PhaseCount] = '{1, 1300, 2600, 3900};
+  localparam int Phases [PhaseCount] = '{0, 26, 52, 78};
+
+  // The lowered run keeps its reset points a fifth of a period (1 ns at the
+  // rated clock) from either edge. Nearer an edge the assertion can reach the
+  // first sampling flop on the other side of it in silicon, and the reset then
+  // takes hold an edge early or late, which RTL simulation never shows.
+  localparam int LowPhaseCount = 3;
+  localparam int LowPhases [LowPhaseCount] = '{20, 50, 80};
+
+  // Clock periods in ps, rated unless a plusarg slows one
+  function automatic int period_arg(input string name, input int rated);
+    int period;
+    if (!$value$plusargs({name, "=%d"}, period)) period = rated;
+    return period;
+  endfunction
+
+  int clk_period = period_arg("clk_period_ps", ClkRated);
+  int cfg_period = period_arg("cfg_period_ps", CfgRated);
+  int answer_edges;
+
+  function automatic int phase_ps(input int percent);
+    return percent == 0 ? 1 : cfg_period * percent / 100;
+  endfunction
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b1;
@@ -57,8 +82,14 @@ module reg_port_reset_tb;
 
   tropicbird_idx dut (.*);
 
-  always #(ClkHalf) clk = ~clk;
-  always #(CfgHalf) cfg_clk = ~cfg_clk;
+  // With equal periods clk starts half a period late, so that no rising
+  // edges of the two clocks meet.
+  initial begin
+    if (clk_period == cfg_period) #(clk_period / 2);
+    forever #(clk_period / 2) clk = ~clk;
+  end
+
+  always #(cfg_period / 2) cfg_clk = ~cfg_clk;
 
   string test_name = "all";
   string revision = "";
@@ -68,6 +99,10 @@ module reg_port_reset_tb;
   int held_unmade = 0;
   int held_made = 0;
   int held_answered = 0;
+  int lowered_cases = 0;
+  int lowered_unmade = 0;
+  int lowered_made = 0;
+  int lowered_answered = 0;
 
   task automatic miss(input string name, input string detail);
     $fatal(1, "reg port reset miss, %s: %s (%s)", name, detail, case_name);
@@ -142,7 +177,7 @@ module reg_port_reset_tb;
     @(posedge cfg_clk);
     #1;
     reg_req = 1'b0;
-    wait_ack(1'b0, AnswerEdges, "acknowledge stuck", edges);
+    wait_ack(1'b0, answer_edges, "acknowledge stuck", edges);
     ack_rule = "acknowledge with no request";
     repeat (2) @(posedge clk);
     if (accesses - accesses_at_raise != 1) begin
@@ -156,7 +191,7 @@ module reg_port_reset_tb;
     @(posedge cfg_clk);
     #1;
     raise(write, address, data);
-    wait_ack(1'b1, 4 + AnswerEdges, "plain access not answered", edges);
+    wait_ack(1'b1, 4 + answer_edges, "plain access not answered", edges);
     read_data = reg_rdata;
     close_request("plain access not made once");
   endtask
@@ -185,7 +220,7 @@ module reg_port_reset_tb;
     ack_rule = "acknowledge in reset";
     #1;
     if (reg_ack !== 1'b0) miss("acknowledge in reset", "reg_ack did not fall with cfg_rst_n");
-    #(CfgResetCycles * CfgPeriod - 1);
+    #(CfgResetCycles * cfg_period - 1);
     cfg_rst_n = 1'b1;
   endtask
 
@@ -223,7 +258,7 @@ module reg_port_reset_tb;
     repeat (low_cycles) @(posedge cfg_clk);
     #1;
     raise(write, AddrScratch, data);
-    wait_ack(1'b1, 4 + AnswerEdges, "repeated request not answered", edges);
+    wait_ack(1'b1, 4 + answer_edges, "repeated request not answered", edges);
     if (!write && reg_rdata !== scratch_value) begin
       miss("read data", $sformatf("reg_rdata %h, SCRATCH holds %h", reg_rdata, scratch_value));
     end
@@ -267,7 +302,7 @@ module reg_port_reset_tb;
       repeat (3) @(posedge cfg_clk);
     end
     #(phase);
-    release_at = $time + CfgResetCycles * CfgPeriod;
+    release_at = $time + CfgResetCycles * cfg_period;
 
     fork
       config_reset();
@@ -293,7 +328,7 @@ module reg_port_reset_tb;
       @(posedge cfg_clk);
       #1;
       take_up++;
-      if (take_up == TakeUpEdge + AnswerEdges) begin
+      if (take_up == TakeUpEdge + answer_edges) begin
         miss("request after the release not taken up", $sformatf("no take-up by edge %0d after the release", take_up));
       end
     end
@@ -301,7 +336,7 @@ module reg_port_reset_tb;
       miss("take-up edge", $sformatf("taken up at edge %0d after the release, not %0d", take_up, TakeUpEdge));
     end
 
-    wait_ack(1'b1, AnswerEdges, "request after the release not answered", edges);
+    wait_ack(1'b1, answer_edges, "request after the release not answered", edges);
     if (!write && reg_rdata !== scratch_value) begin
       miss("read data", $sformatf("reg_rdata %h, SCRATCH holds %h", reg_rdata, scratch_value));
     end
@@ -313,10 +348,95 @@ module reg_port_reset_tb;
     first_cases++;
   endtask
 
+  // Request lowered in the reset
+  // An open or answered request meets the reset, and reg_req is low for width
+  // edges from reset edge low_edge (edge 0 is the first after the assertion),
+  // then rises again for the same address, with new data for a write. The
+  // port must take it up at the seventh edge after the release and answer it
+  // once.
+  task automatic lowered_case(input logic write, input bit answered, input int offset,
+                              input int low_edge, input int width, input int phase);
+    logic [31:0] data;
+    logic [31:0] new_data;
+    int edges;
+    int take_up;
+
+    case_name = $sformatf("%s %s, cfg_rst_n %0d edges and %0d ps after the %s, reg_req low for %0d edge%s from reset edge %0d",
+                          write ? "write" : "read", answered ? "answered" : "open", offset, phase,
+                          answered ? "answer" : "raise", width, width > 1 ? "s" : "", low_edge);
+    data = {write ? 16'hB0A7 : 16'hD0E5, 8'(low_edge), 8'(phase * 100 / cfg_period)};
+    new_data = data ^ 32'h00FF_0000;
+    if (!write) write_scratch(data);
+
+    @(posedge cfg_clk);
+    #1;
+    raise(write, AddrScratch, data);
+    if (answered) wait_ack(1'b1, 4 + answer_edges, "plain access not answered", edges);
+    if (offset == 0) #(phase - 1);
+    else begin
+      repeat (offset) @(posedge cfg_clk);
+      #(phase);
+    end
+
+    if (reg_ack === 1'b1) lowered_answered++;
+    else if (accesses != accesses_at_raise) lowered_made++;
+    else lowered_unmade++;
+
+    // An access that the clk half started before it saw the reset, within
+    // three clk cycles, still shows at the slice registers one cycle later.
+    fork
+      config_reset();
+      begin
+        repeat (low_edge) @(posedge cfg_clk);
+        #1;
+        reg_req = 1'b0;
+        if (write) reg_wdata = new_data;
+        repeat (width) @(posedge cfg_clk);
+        #1;
+        reg_req = 1'b1;
+      end
+      begin
+        #(4 * clk_period);
+        access_rule = "access in reset";
+      end
+    join
+
+    // new request from the release
+    raised_wdata = reg_wdata;
+    accesses_at_raise = accesses;
+    ack_rule = "lowered request answered before its take-up";
+    access_rule = "lowered request accessed before its take-up";
+    take_up = 0;
+    while (dut.u_reg_port.req_level !== 1'b1) begin
+      @(posedge cfg_clk);
+      #1;
+      take_up++;
+      if (take_up == TakeUpEdge + answer_edges) begin
+        miss("lowered request not taken up", $sformatf("no take-up by edge %0d after the release", take_up));
+      end
+    end
+    if (take_up != TakeUpEdge) begin
+      miss("take-up edge", $sformatf("taken up at edge %0d after the release, not %0d", take_up, TakeUpEdge));
+    end
+    ack_rule = "";
+    access_rule = "";
+
+    wait_ack(1'b1, answer_edges, "lowered request not answered", edges);
+    if (!write && reg_rdata !== scratch_value) begin
+      miss("read data", $sformatf("reg_rdata %h, SCRATCH holds %h", reg_rdata, scratch_value));
+    end
+    close_request("lowered request not made once");
+    if (write) begin
+      scratch_value = new_data;
+      check_scratch("write lost");
+    end
+    lowered_cases++;
+  endtask
+
   // Run
   // A watchdog ends a run that hangs in a step without its own bound.
   initial begin
-    #(200_000_000);
+    #(64'(TimeLimitCycles) * cfg_period);
     $fatal(1, "reg port reset miss, time limit: the run did not end (%s)", case_name);
   end
 
@@ -329,7 +449,16 @@ module reg_port_reset_tb;
     if (!$value$plusargs("revision=%s", revision) || !(revision inside {"base", "drop"})) begin
       miss("bench", "+revision=base or +revision=drop is needed");
     end
-    if (!(test_name inside {"all", "held", "first"})) miss("bench", $sformatf("unknown test %s", test_name));
+    if (!(test_name inside {"all", "held", "first", "lowered"})) miss("bench", $sformatf("unknown test %s", test_name));
+
+    // The specification allows either clock slower than rated while a cfg_clk
+    // period spans 1 to 16 clk periods.
+    if (clk_period < ClkRated || cfg_period < CfgRated || clk_period % 2 != 0 || cfg_period % 2 != 0
+        || cfg_period < clk_period || cfg_period > 16 * clk_period) begin
+      miss("bench", $sformatf("clk at %0d ps and cfg_clk at %0d ps are outside the specified range", clk_period, cfg_period));
+    end
+    answer_edges = (AccessClkCycles * clk_period + cfg_period - 1) / cfg_period + 4;
+    if (HoldCycles <= TakeUpEdge + answer_edges) miss("bench", "the hold after the release is shorter than a take-up and answer");
 
     // both resets at their minimum length from an unknown start, then idle
     #50;
@@ -358,36 +487,58 @@ module reg_port_reset_tb;
     $display("plain access answered %0d cfg_clk edges after the raise", transfer);
 
     offset_limit = transfer + 4;
-    if (test_name != "first") begin
+    if (test_name inside {"all", "held"}) begin
       for (int offset = 0; offset <= offset_limit; offset++) begin
         for (int phase = 0; phase < PhaseCount; phase++) begin
-          held_case(1'b1, offset, Phases[phase], 1 + (offset + phase) % 3);
-          held_case(1'b0, offset, Phases[phase], 1 + (offset + phase + 1) % 3);
+          held_case(1'b1, offset, phase_ps(Phases[phase]), 1 + (offset + phase) % 3);
+          held_case(1'b0, offset, phase_ps(Phases[phase]), 1 + (offset + phase + 1) % 3);
         end
       end
     end
 
-    if (test_name != "held") begin
+    if (test_name inside {"all", "first"}) begin
       for (int prior = NO_PRIOR; prior <= PRIOR_WRITE; prior++) begin
         foreach (Phases[phase]) begin
-          first_cycle_case(prior_t'(prior), 0, phase % 2 == 0, Phases[phase]);
-          first_cycle_case(prior_t'(prior), 1 + 7 * (phase % 2), phase % 2 == 1, Phases[phase]);
-          first_cycle_case(prior_t'(prior), CfgResetCycles - 1, phase % 2 == 0, Phases[phase]);
+          first_cycle_case(prior_t'(prior), 0, phase % 2 == 0, phase_ps(Phases[phase]));
+          first_cycle_case(prior_t'(prior), 1 + 7 * (phase % 2), phase % 2 == 1, phase_ps(Phases[phase]));
+          first_cycle_case(prior_t'(prior), CfgResetCycles - 1, phase % 2 == 0, phase_ps(Phases[phase]));
         end
       end
     end
 
-    // The sweep must have met the access in each of its three stages
-    if (test_name != "first" && (held_unmade == 0 || held_made == 0 || held_answered == 0)) begin
-      miss("sweep", $sformatf("reset before the access in %0d cases, during it in %0d, after the answer in %0d",
+    if (test_name inside {"all", "lowered"}) begin
+      for (int low_edge = 0; low_edge < CfgResetCycles; low_edge++) begin
+        foreach (LowPhases[phase]) begin
+          for (int write = 0; write < 2; write++) begin
+            lowered_case(write[0], 1'b0, (low_edge + phase) % (transfer - 1), low_edge, 1, phase_ps(LowPhases[phase]));
+            lowered_case(write[0], 1'b1, (low_edge + phase) % 3, low_edge, 1, phase_ps(LowPhases[phase]));
+          end
+        end
+        if (low_edge < CfgResetCycles - 1) begin
+          lowered_case(low_edge % 2 == 0, low_edge % 4 >= 2, low_edge % (transfer - 1), low_edge, 2,
+                       phase_ps(LowPhases[low_edge % LowPhaseCount]));
+        end
+      end
+    end
+
+    // Each sweep must have met the access in each of its three stages
+    if (test_name inside {"all", "held"} && (held_unmade == 0 || held_made == 0 || held_answered == 0)) begin
+      miss("sweep", $sformatf("held: reset before the access in %0d cases, during it in %0d, after the answer in %0d",
            held_unmade, held_made, held_answered));
+    end
+    if (test_name inside {"all", "lowered"} && (lowered_unmade == 0 || lowered_made == 0 || lowered_answered == 0)) begin
+      miss("sweep", $sformatf("lowered: reset before the access in %0d cases, during it in %0d, after the answer in %0d",
+           lowered_unmade, lowered_made, lowered_answered));
     end
 
     repeat (10) @(posedge cfg_clk);
     $display("held through the reset: %0d cases, reset before the access in %0d, during it in %0d, after the answer in %0d",
              held_cases, held_unmade, held_made, held_answered);
     $display("raised in the first cycle after the release: %0d cases", first_cases);
-    $display("reg port reset PASS: %s on the %s revision, %0d accesses", test_name, revision, accesses);
+    $display("lowered in the reset: %0d cases, reset before the access in %0d, during it in %0d, after the answer in %0d",
+             lowered_cases, lowered_unmade, lowered_made, lowered_answered);
+    $display("reg port reset PASS: %s on the %s revision, clk %0d ps, cfg_clk %0d ps, %0d accesses",
+             test_name, revision, clk_period, cfg_period, accesses);
     $finish;
   end
 
