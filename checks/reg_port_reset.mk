@@ -10,16 +10,16 @@ REG_PORT_RESET_TESTS   := held first lowered
 REG_PORT_RESET_JOBS    ?= 2
 
 REG_PORT_RESET_RUNS    := $(REG_PORT_RESET_TESTS) \
-    $(foreach ratio,ratio1 ratio16,$(addsuffix -$(ratio),$(REG_PORT_RESET_TESTS)))
+    $(foreach ratio,ratio1 ratio15,$(addsuffix -$(ratio),$(REG_PORT_RESET_TESTS)))
 
 # Test and clock periods (ps) of run $(1) into the shell's test, clk and cfg.
-# A run named TEST-ratio1 or TEST-ratio16 slows one clock so that a cfg_clk
-# period spans 1 clk period (clk at cfg_clk's 5 ns) or 16 (cfg_clk at 16 clk
+# A run named TEST-ratio1 or TEST-ratio15 slows one clock so that a cfg_clk
+# period spans 1 clk period (clk at cfg_clk's 5 ns) or 15 (cfg_clk at 15 clk
 # periods), the ends of the specification's range.
 reg_port_reset_split = test=$$(echo $(1) | sed 's/-.*//'); \
     case $(1) in \
         *-ratio1) clk=5000; cfg=5000;; \
-        *-ratio16) clk=1176; cfg=18816;; \
+        *-ratio15) clk=1176; cfg=17640;; \
         *) clk=1176; cfg=5000;; \
     esac
 

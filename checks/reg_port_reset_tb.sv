@@ -452,9 +452,9 @@ module reg_port_reset_tb;
     if (!(test_name inside {"all", "held", "first", "lowered"})) miss("bench", $sformatf("unknown test %s", test_name));
 
     // The specification allows either clock slower than rated while a cfg_clk
-    // period spans 1 to 16 clk periods.
+    // period spans 1 to 15 clk periods.
     if (clk_period < ClkRated || cfg_period < CfgRated || clk_period % 2 != 0 || cfg_period % 2 != 0
-        || cfg_period < clk_period || cfg_period > 16 * clk_period) begin
+        || cfg_period < clk_period || cfg_period > 15 * clk_period) begin
       miss("bench", $sformatf("clk at %0d ps and cfg_clk at %0d ps are outside the specified range", clk_period, cfg_period));
     end
     answer_edges = (AccessClkCycles * clk_period + cfg_period - 1) / cfg_period + 4;

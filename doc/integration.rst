@@ -67,7 +67,7 @@ Clocks
      - The register port and its synchronizers. Asynchronous to ``clk``
 
 Both clocks may run slower than rated while a ``cfg_clk`` period lies between
-1 and 16 ``clk`` periods, the range in which the minimum reset lengths still
+1 and 15 ``clk`` periods, the range in which the minimum reset lengths still
 cover their longest paths (specification, Minimum reset lengths). ``cfg_clk``
 may stop while no register access is open and neither reset is asserted.
 

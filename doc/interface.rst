@@ -341,8 +341,10 @@ falls gets its data.
 While ``cfg_rst_n`` is asserted ``reg_ack`` is low. After the release the
 ``cfg_clk`` half takes no request until it has sampled ``reg_req`` low and the
 acknowledge of any earlier access has fallen. Samples taken while
-``cfg_rst_n`` is asserted count, so a request raised in the first cycle after
-the release is taken up at the seventh ``cfg_clk`` edge. A request held high
+``cfg_rst_n`` is asserted count, from the first ``cfg_clk`` edge after the
+assertion (the second if ``cfg_rst_n`` falls within the synchronizer's setup
+window), so a request raised in the first cycle after the release is taken up
+at the seventh ``cfg_clk`` edge. A request held high
 through the reset is therefore not answered until ``reg_req`` has fallen and
 risen again, so the register master must lower ``reg_req`` while
 ``cfg_rst_n`` is asserted. At power-up the port's capture of ``reg_req`` has

@@ -728,7 +728,7 @@ Clocks and modes
      - ``reg_port``, the ``cfg_clk`` half of ``reg_bridge`` and its synchronizers
 
 Both clocks may run slower than rated while a ``cfg_clk`` period lies between
-1 and 16 ``clk`` periods, the range in which the minimum reset lengths still
+1 and 15 ``clk`` periods, the range in which the minimum reset lengths still
 cover their longest paths (Minimum reset lengths).
 
 Setup is checked with 35 ps of uncertainty at the slow corner and hold with
