@@ -275,6 +275,7 @@ handoff:
 # Equivalence, the project's own checks and CI
 include tools/equiv.mk
 include checks/checks.mk
+include checks/clock_arrivals.mk
 include checks/block_order.mk
 include checks/workload_seeds.mk
 include checks/ci.mk
