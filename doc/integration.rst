@@ -85,7 +85,7 @@ on the falling edge, with at most 120 ps of insertion at SS. The latches need
 a ``clk`` high phase of at least 46% of the period (interface document,
 Projection unit).
 
-.. list-table:: Clock arrival after the pin, routed base top of release 1.3 (run record 099), sign-off's extraction
+.. list-table:: Clock arrival after the pin, routed base top of release 1.4 (run record 101), sign-off's extraction
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -94,33 +94,33 @@ Projection unit).
      - TT
      - FF
    * - Early branch, mean of its 553 registers
-     - 107.4 ps
-     - 78.8 ps
-     - 63.0 ps
+     - 109.6 ps
+     - 80.4 ps
+     - 64.2 ps
    * - Early branch, mean of the 277 lockup latches (falling edge, less half a period)
-     - 104.4 ps
-     - 78.5 ps
-     - 64.1 ps
+     - 106.2 ps
+     - 79.9 ps
+     - 65.2 ps
    * - Balanced tree, mean of its 4,965 registers
-     - 645.6 ps
-     - 486.0 ps
-     - 394.1 ps
+     - 655.0 ps
+     - 488.8 ps
+     - 393.0 ps
    * - ``clk`` port registers, mean of 1,190
-     - 688.6 ps
-     - 518.4 ps
-     - 420.1 ps
+     - 694.9 ps
+     - 518.5 ps
+     - 416.6 ps
    * - ``cfg_clk`` port registers, mean of 83
-     - 343.1 ps
-     - 250.5 ps
-     - 198.4 ps
+     - 364.9 ps
+     - 268.5 ps
+     - 213.8 ps
 
 The Liberty views carry these delays in their arcs, which count from the
 pins, so the chip's timer sees them once it loads the views with its own
-propagated clock. Because the two branches differ by about 540 ps at SS, the
+propagated clock. Because the two branches differ by about 545 ps at SS, the
 block's ``clk`` ports do not share one reference point. The projection unit
 must be clocked in step with the edge at the ``clk`` pin. The memory fabric
-and the sparse-attention unit see the block's port registers about 690 ps
-after that edge at SS and about 420 ps at FF, so the chip's tree either
+and the sparse-attention unit see the block's port registers about 695 ps
+after that edge at SS and about 415 ps at FF, so the chip's tree either
 reaches the ``clk`` pin that much ahead of those neighbours' registers, or the
 chip's own budget for those ports absorbs the difference. The delay scales
 with the corner, so a chip tree built from the same cells tracks it.

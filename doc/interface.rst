@@ -107,10 +107,11 @@ branch of the ``clk`` tree, and commands pass to the rest of the slice through
 latches that open on the falling edge of ``clk`` (specification, Clocks and
 modes). The layout is timed for a ``clk`` high phase of half the period. A
 falling edge that comes early takes the same amount from the slow corner's
-hold margin at those latches, 73.2 ps in release 1.3 and 59.6 ps in release
-1.2, so the high phase must be at least 46% of the period. In a capture cycle of a test the high phase must
-also exceed the time between the early branch and the balanced tree, about
-0.6 ns at the slow corner, which the 100 MHz test clock gives.
+hold margin at those latches, 47.3 ps on the base and 57.6 ps on the final
+drop in release 1.4, so the high phase must be at least 46% of the period. In
+a capture cycle of a test the high phase must also exceed the time between
+the early branch and the balanced tree, about 0.55 ns at the slow corner,
+which the 100 MHz test clock gives.
 
 The projection unit must meet these conditions:
 

@@ -1376,19 +1376,19 @@ top.
      - two or three cells an input
 
 At the fast corner the early branch clocks the projection intake's flops and
-latches about 64 ps after the edge at the ``clk`` pin, and the balanced tree
-clocks the command registers about 420 ps after it. A latch such as
-``lockup_data[34]`` opens on the falling edge, 588 + 59 ps after the rising
-edge at the pin, and its data reaches ``cmd_data_q[34]`` at 694 ps, long
-after that flop's hold requirement at 436 ps. At the slow corner the latch
-opens at 683 ps and the command register is clocked at 685 ps, so the margin
-there is the latch's own delay less the uncertainty and derate, 73.2 ps on
-release 1.3's base top (81.4 ps on the drop's, run record 099; 59.6 ps in
-release 1.2). The balanced register then has the rest of the period, 310 ps
-of setup slack at the worst latch. The latch itself must not take the
-head's next value at the edge that closes it. It is clocked by the same leaf
-as its head flop, whose clock-to-output of about 32 ps covers the latch's
-hold time and the uncertainty with 18.9 ps to spare at FF.
+latches about 65 ps after the edge at the ``clk`` pin, and the balanced tree
+clocks the command registers about 395 ps after it. A latch such as
+``lockup_data[201]`` opens on the falling edge, 588 ps later, so its data
+reaches ``cmd_data_q[201]`` long after that flop's hold requirement, with
+255.5 ps of hold slack. At the slow corner, with the derates, the latch
+opens at 684 ps and the command register is clocked at 701 ps, so the margin
+there is the latch's own delay less that lead, the uncertainty and the
+derate, 47.3 ps on release 1.4's base top (57.6 ps on the drop's, run record
+101). The balanced register then has the rest of the period, 380 ps of
+setup slack at the worst latch. The latch itself must not take the head's
+next value at the edge that closes it. It is clocked by the same leaf as its
+head flop, whose clock-to-output of about 32 ps covers the latch's hold time
+and the uncertainty with 19.1 ps to spare at FF.
 
 The capture flops' own hold against the pins, about 60 ps at FF, is given
 mostly by two delay cells behind each projection input's buffer, which the
