@@ -171,11 +171,11 @@ The port registers are the registers on a path from or to a port in
 ``func``, 1,190 on ``clk`` and 83 on ``cfg_clk`` (run record 032). Each must lie
 within 5% of its clock's period of their mean arrival. The projection
 intake's flops count from the pin and are left out of that mean. Our own
-port-skew check measures the worst register 16.5 ps from the mean at SS on
-release 1.3's base top, within the 58.8 ps window (run 099). Sign-off's check
+port-skew check measures the worst register 6.3 ps from the mean at SS on
+release 1.4's base top, within the 58.8 ps window (run 101). Sign-off's check
 also counts the early branch and its lockup latches into the mean and reads
-95.7 ps at SS, 74.0 ps at TT and 61.5 ps at FF there (run 099), which stands
-as an open item with its reason.
+83.1 ps at SS and 63.3 ps at TT there, with FF met (run 101), which stands as
+an open item with its reason.
 
 ``proj_ready`` is used by the projection unit in the same cycle, so it must
 reach its pin within 376 ps of the edge at the ``clk`` pin. The early branch

@@ -580,7 +580,7 @@ partition's first pick, at cycle 37, is the better of two blocks, and when
 both rank under the final threshold the partition scores a 33rd or 34th
 block. In index order the first pass sees nothing, and the first pick waits
 to cycle 69 for the best of local blocks 0 to 5. These two seeds are known
-misses of release 1.3. The goal does not cover every order either. Any fixed scan
+misses. The goal does not cover every order either. Any fixed scan
 order has a worst case, in which the survivors are the blocks that it reads
 last. For the bit-reversed order these are the local blocks *i* with
 *i* mod 8 = 7, and when every block that the scan reads ranks above all that
@@ -599,7 +599,7 @@ each cycle of the hold is a cycle of lost scoring. The design therefore
 picks as soon as the first pass of the selector offers a block. In a trial
 on the RTL, holding the first pick until 16 bounds are written met the goal
 at all hundred seeds of the workload (worst 4,435 cycles), but took seed 1
-from 4,395 to 4,428 cycles, and release 1.3 does not carry it.
+from 4,395 to 4,428 cycles, and the design does not carry it.
 
 Key stream and key buffer
 -------------------------
@@ -1628,7 +1628,7 @@ same footprint and pins, wherever every endpoint keeps 70 ps of setup slack
 in the flow's timer, and hold repair follows. On the release 1.2 layouts that
 takes the base top's SLVT cells from 23.2% to 1.7% and the drop's from 27.1%
 to 4.1%, for 8 and 5 ps of setup slack in sign-off (run record 097). Release
-1.3's tops carry 1.7% and 2.0% (run record 099).
+1.4's tops carry 0.9% and 1.1% (run record 101).
 
 RTL freeze
 ==========

@@ -421,3 +421,13 @@ routed. Area is standard-cell area (taps included) without the macros.
      - 0 router; base top LVS passes, DRC not finished
      - top cells 40,291 and 38,136
 
+   * - `101 <101_release_1_4.rst>`_
+     - both, both revisions
+     - 7e7fe9c
+     - release 1.4: clean checkout, make signoff and make handoff; the register port no longer answers a request held through cfg_rst_n, on run 100's flow; partitions PASS, tops OPEN (port skew, sign-off's mean); partition setup back above release 1.2's, drop top hold above +6.6 ps; latch margin at SS 47.3 and 57.6 ps
+     - partition +194.8, top +72.8; drop +172.4, +74.2
+     - 0
+     - partition +9.3, top +7.6; drop +8.7, +9.8
+     - 0 on both first global routes and route stages; base ECO 1 track, drop ECO 0
+     - 0 router, DRC and LVS pass at every level
+     - 9,671, 5,187; drop 10,229, 5,139
