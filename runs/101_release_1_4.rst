@@ -255,7 +255,8 @@ They pass on the release's RTL and run in CI. ``make
 check-workload-seeds`` and the mutant proofs are not part of ``make
 signoff``. CI ran the workload seeds on commit 802cef6 (28 of 28 steps in
 23 minutes from a clean clone with an empty home, beside this run's
-sign-off), and the mutant proofs were not run.
+sign-off), and again on the release record's commit 598e995 (28 of 28 in
+15 minutes, with nothing beside it). The mutant proofs were not run.
 
 Hand-off
 --------
